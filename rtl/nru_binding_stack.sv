@@ -29,6 +29,7 @@ module nru_binding_stack
   localparam int DEPTH_LIMIT = 63;
 
   logic [STACK_ENTRIES-1:0] entry_valid;
+  logic [STACK_ENTRIES-1:0] entry_empty_prefix;
   logic [55:0]              entry_fingerprint [STACK_ENTRIES];
   logic [1:0]               entry_status [STACK_ENTRIES];
   logic [9:0]               entry_id [STACK_ENTRIES];
@@ -172,18 +173,21 @@ module nru_binding_stack
     );
 
     logic [55:0] fingerprint_q;
+    logic        empty_prefix_q;
     logic [1:0]  status_q;
     logic [9:0]  id_q;
     logic [5:0]  depth_q;
 
     always_ff @(posedge entry_clk) begin
       fingerprint_q <= push_fingerprint;
+      empty_prefix_q <= push_prefix_empty;
       status_q <= push_status;
       id_q <= push_id;
       depth_q <= raised_depth[5:0];
     end
 
     assign entry_fingerprint[entry] = fingerprint_q;
+    assign entry_empty_prefix[entry] = empty_prefix_q;
     assign entry_status[entry] = status_q;
     assign entry_id[entry] = id_q;
     assign entry_depth[entry] = depth_q;
@@ -205,7 +209,6 @@ module nru_binding_stack
   end
 
   // Lookup
-  logic [55:0]              lookup_key;
   logic [STACK_ENTRIES-1:0] entry_match;
   logic [STACK_ENTRIES-1:0] younger_match;
   logic [STACK_ENTRIES-1:0] entry_select;
@@ -214,11 +217,15 @@ module nru_binding_stack
   logic [9:0]               selected_id;
   logic [1:0]               fallback_status;
 
-  assign lookup_key = string_has_prefix ? string_prefix_fingerprint : FP_EMPTY;
-
+  // Each entry keeps a flag for the empty prefix, so that the prefix select
+  // comes after the compares and not in front of their 32 loads.
   always_comb begin
     for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-      entry_match[entry] = entry_valid[entry] && (entry_fingerprint[entry] == lookup_key);
+      if (string_has_prefix) begin
+        entry_match[entry] = entry_valid[entry] && (entry_fingerprint[entry] == string_prefix_fingerprint);
+      end else begin
+        entry_match[entry] = entry_valid[entry] && entry_empty_prefix[entry];
+      end
     end
   end
 
@@ -241,9 +248,11 @@ module nru_binding_stack
   assign lookup_found = |entry_match;
 
   always_comb begin
-    if (lookup_key == FP_XML_PREFIX) begin
+    if (!string_has_prefix) begin
+      fallback_status = NS_NONE;
+    end else if (string_prefix_fingerprint == FP_XML_PREFIX) begin
       fallback_status = NS_BOUND;
-    end else if (lookup_key == FP_EMPTY) begin
+    end else if (string_prefix_fingerprint == FP_EMPTY) begin
       fallback_status = NS_NONE;
     end else begin
       fallback_status = NS_UNBOUND;

@@ -106,8 +106,17 @@ module nru_result_queue
   logic        head_clk;
   logic [27:0] head_next;
 
+  logic [27:0] buffer_head;
+
+  always_comb begin
+    buffer_head = '0;
+    for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
+      buffer_head = buffer_head | ({28{read_index == 4'(entry)}} & buffer_data[entry]);
+    end
+  end
+
   assign head_load = head_free && (!buffer_empty || incoming_push);
-  assign head_next = buffer_empty ? incoming_data : buffer_data[read_index];
+  assign head_next = buffer_empty ? incoming_data : buffer_head;
 
   clock_gate u_head_gate (
     .clk        (clk),
