@@ -23,6 +23,7 @@ module nru_hash_stage
   input  logic [1:0]   s1_index,
   input  logic         s1_too_long,
   input  logic [7:0]   s1_string_length,
+  output logic         s2_valid,
   output logic         s3_valid,
   output logic [55:0]  s3_fingerprint,
   output logic [55:0]  s3_prefix_fingerprint,
@@ -38,7 +39,6 @@ module nru_hash_stage
 );
 
   // S2 digests
-  logic         s2_valid;
   logic [63:0]  s2_digest;
   logic [63:0]  s2_prefix_digest;
   logic         s2_first;
