@@ -43,13 +43,17 @@ module nru_binding_stack
   logic [55:0] open_prefix_fingerprint;
   logic        open_prefix_empty;
 
+  // The string's valid comes late from the front's hold, so every step below
+  // is worked out as if the string were valid and the valid only loads the
+  // results into the state.
+
   // String classes
   logic is_prefix;
   logic is_uri;
   logic uri_lost;
 
-  assign is_prefix = string_valid && (string_kind == KIND_PREFIX);
-  assign is_uri = string_valid && (string_kind == KIND_URI);
+  assign is_prefix = (string_kind == KIND_PREFIX);
+  assign is_uri = (string_kind == KIND_URI);
   assign uri_lost = (string_status == STRING_NOT_INTERNED) || (string_status == STRING_TOO_LONG);
 
   // Start mark
@@ -57,15 +61,16 @@ module nru_binding_stack
   logic       raised_deep;
   logic       start_overflow;
 
-  always_comb begin
-    raised_depth = depth;
-    if (string_valid && string_start && (depth != 8'hFF)) begin
-      raised_depth = depth + 8'd1;
-    end
-  end
+  logic [7:0] depth_up;
+  logic [7:0] depth_down;
+  logic       depth_full;
 
+  assign depth_up = depth + 8'd1;
+  assign depth_down = depth - 8'd1;
+  assign depth_full = (depth == 8'hFF);
+  assign raised_depth = (string_start && !depth_full) ? depth_up : depth;
   assign raised_deep = (raised_depth > 8'(DEPTH_LIMIT));
-  assign start_overflow = string_valid && string_start && raised_deep;
+  assign start_overflow = string_start && raised_deep;
 
   // Push
   logic                     stack_full;
@@ -110,7 +115,7 @@ module nru_binding_stack
   logic                     push_kept;
   logic [STACK_ENTRIES-1:0] entry_closed;
 
-  assign unwind = string_valid && string_end && (raised_depth != 8'd0);
+  assign unwind = string_end && (string_start || (depth != 8'd0));
   assign push_kept = push_allowed && !unwind;
 
   always_comb begin
@@ -135,6 +140,18 @@ module nru_binding_stack
   assign result_overflow = overflow_active || start_overflow;
   assign overflow = overflow_active;
 
+  // Depth after the string
+  logic [7:0] next_depth;
+
+  always_comb begin
+    case ({string_start, string_end})
+      2'b10: next_depth = depth_full ? depth : depth_up;
+      2'b01: next_depth = (depth == 8'd0) ? depth : depth_down;
+      2'b11: next_depth = depth_full ? depth_down : depth;
+      default: next_depth = depth;
+    endcase
+  end
+
   // State
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,7 +170,7 @@ module nru_binding_stack
       previous_was_prefix <= 1'b0;
     end else if (string_valid) begin
       entry_valid <= (entry_valid & ~entry_closed) | (push_kept ? free_slot : '0);
-      depth <= unwind ? raised_depth - 8'd1 : raised_depth;
+      depth <= next_depth;
       overflow_active <= overflow_after_push && !overflow_closed;
       overflow_depth <= overflow_depth_after_push;
       overflow_stuck <= stuck_after_start;
@@ -167,7 +184,7 @@ module nru_binding_stack
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (push_kept && free_slot[entry]),
+      .enable     (string_valid && is_uri && free_slot[entry]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -198,7 +215,7 @@ module nru_binding_stack
 
   clock_gate u_open_prefix_gate (
     .clk        (clk),
-    .enable     (is_prefix),
+    .enable     (string_valid && is_prefix),
     .test_enable(scan_en),
     .gated_clk  (open_prefix_clk)
   );
