@@ -1,0 +1,3 @@
+# Dalaman-NRU, capture mode
+set ::nru_mode capture
+source constraints/nru.sdc

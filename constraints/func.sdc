@@ -1,0 +1,3 @@
+# Dalaman-NRU, func mode
+set ::nru_mode func
+source constraints/nru.sdc

@@ -1,0 +1,3 @@
+# Dalaman-NRU, shift mode
+set ::nru_mode shift
+source constraints/nru.sdc
