@@ -1,0 +1,88 @@
+# Dalaman-NRU: synthesis and layout through placement
+
+include tools/tools.mk
+
+TOP := nru
+DESIGN ?= design.json
+RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN))
+BUILD ?= build/flow
+VIEWS := $(BUILD)/views
+SYNTH_DIR := $(BUILD)/synth
+UNITS_DIR := $(BUILD)/units
+LAYOUT := $(BUILD)/layout
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+
+CONSTRAINTS := constraints/nru.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+SETTINGS := flow/settings.tcl flow/common.tcl
+RUN := scripts/run_stage.sh
+export NRU_VIEWS := $(VIEWS)
+export NRU_BUILD := $(LAYOUT)
+export NRU_NETLIST := $(NETLIST)
+
+STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail
+STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10
+
+.PHONY: all views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES)
+all: layout reports check-layout
+
+# Run-time SRAM views
+views:
+	@$(RUN) $(VIEWS)/views.stamp $(VIEWS)/views.log $(VIEWS)/$(SRAM).lef \
+	  "python3 scripts/sram_views.py --lib $(SRAM_LIB) --lef $(SRAM_LEF) --out $(VIEWS)" \
+	  scripts/sram_views.py $(SRAM_LIB) $(SRAM_LEF)
+
+# Synthesis at the slow corner
+synth: views
+	@$(RUN) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.out $(NETLIST) \
+	  "NRU_SYNTH_DIR=$(SYNTH_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN)" \
+	  $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
+
+# Cell counts by unit, from a second synthesis that keeps every module
+synth-units: views
+	@$(RUN) $(UNITS_DIR)/units.stamp $(UNITS_DIR)/synth.out $(UNITS_DIR)/units.txt \
+	  "NRU_KEEP_MODULES=1 NRU_SYNTH_DIR=$(UNITS_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN) && \
+	   python3 scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) > $(UNITS_DIR)/units.txt" \
+	  $(RTL_FILES) tools/synth.tcl scripts/unit_cells.py $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
+
+# Layout stages, each rerun only when the content of its inputs changes
+define stage_rule
+$(1): $(if $(3),$(3),synth)
+	@$$(RUN) $$(LAYOUT)/$(2)_$(1).stamp $$(LAYOUT)/$(2)_$(1).out $$(LAYOUT)/$(2)_$(1).odb \
+	  "$$(PNR_RUN) -log $$(LAYOUT)/$(2)_$(1).log flow/$(1).tcl" \
+	  flow/$(1).tcl $$(SETTINGS) $$(CONSTRAINTS) \
+	  $(if $(3),$$(LAYOUT)/$(4)_$(3).stamp,$$(SYNTH_DIR)/synth.stamp)
+endef
+$(foreach index,$(STAGE_NUMBERS),$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(index),$(if $(filter 1,$(index)),,$(word $(shell expr $(index) - 1),$(STAGES))),$(shell expr $(index) - 1))))
+
+layout: detail
+
+# Placement reports: picture, congestion map and channel wires
+reports: detail
+	@$(RUN) $(LAYOUT)/reports.stamp $(LAYOUT)/reports.out $(LAYOUT)/reports/channels.txt \
+	  "$(PNR_RUN) -log $(LAYOUT)/reports.log flow/report.tcl && \
+	   python3 scripts/placement_maps.py $(LAYOUT)/reports/nets.txt $(LAYOUT)/reports && \
+	   NRU_DEF=$(LAYOUT)/10_detail.def NRU_IMAGE=$(LAYOUT)/reports/layout.png $(VIEW_RUN) flow/image.tcl" \
+	  flow/report.tcl flow/image.tcl scripts/placement_maps.py $(SETTINGS) $(LAYOUT)/10_detail.stamp
+
+# Floorplan and scan targets on the placed layout
+check-layout: detail
+	NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl
+
+# The check must fail on a layout that misses the targets
+test-check-layout:
+	@if NRU_DEF=tests/cases/check_layout_bad.def $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout_bad.log 2>&1; then \
+	  echo "check_layout passed a bad layout"; exit 1; \
+	else \
+	  grep -c FAIL $(BUILD)/check_layout_bad.log | xargs -I{} echo "check_layout: bad layout refused with {} failures"; \
+	fi
+
+# Constraints and taps on the placed layout
+early: detail
+	signoff run signoff/$(TOP).toml --early $(LAYOUT)/10_detail.def --out $(BUILD)/early
+
+clean-layout:
+	rm -rf $(LAYOUT)

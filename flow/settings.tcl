@@ -1,0 +1,93 @@
+# Dalaman-NRU layout settings, by stage of the flow
+
+# Kit
+set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $kit_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $::env(NRU_VIEWS)/$sram_master.lef
+set sram_lib $::env(NRU_VIEWS)/${sram_master}_TT_1p8V_25C.lib
+set site unithd
+set row_height 2.72
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set power_net VDD
+set ground_net VSS
+
+# Cells kept out of synthesis and repair
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# Floorplan
+# Standard-cell area over the area open to cells (core less macros, halos and blocked channels).
+set target_utilisation 0.55
+set aspect_ratio 1.5
+set die_limit_um2 7.0e6
+set core_margin 10.0
+# Cell area added between synthesis and placement, as a share of the synthesized area: scan swap is counted
+# exactly, so this covers taps, port buffers and repair.
+set placement_growth 0.06
+
+# Macro block at the east side: 3 columns by 4 rows of SRAMs
+set macro_channel 60.0
+set middle_channel 120.0
+set macro_halo 4.0
+# Depth of the open band beside each SRAM output edge, for the capture flops.
+set capture_band 16.0
+# Strip between the macro block and the east edge, for the result queues.
+set east_strip 40.0
+# Strip above the export column, for the export reader and output register.
+set north_strip 50.0
+# SRAM tops sit this far above a multiple of the global-route tile (15 met2 pitches), which the router
+# needs to reach the top pins; 2.5 and 3.6 um overflowed in earlier sky130 layouts.
+set gcell_pitch 6.9
+set sram_top_offset 0.8
+
+# Pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+set corner_pins {clk rst_n}
+
+# Power grid
+# met5 straps follow the chip grid: horizontal, 3.2 um wide, a VDD and a VSS strap every 55.2 um.
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 55.2
+set met4_offset 13.8
+set met5_width 3.2
+set met5_pitch 55.2
+set met5_offset 13.8
+
+# Taps
+set tap_distance 14
+
+# Scan
+set scan_chains 32
+set scan_chain_limit 1000
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stage {*u_sync*stage1*}
+
+# Placement
+set place_density 0.62
+set place_seed 7
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Repair
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Wire estimates before routing, per um: met2 and met3 for signals, met3 and met4 for clocks.
+# Resistance is the LEF's sheet value over the minimum width; capacitance is the LEF's area and fringe
+# value doubled for neighbours on every track.
+set signal_wire_resistance 0.00089
+set signal_wire_capacitance 0.00018
+set clock_wire_resistance 0.00016
+set clock_wire_capacitance 0.00015
