@@ -1,0 +1,14 @@
+# Tool commands for the Makefile: the only place that names them.
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_VERSION_CMD = gatesyn --version
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Place and route, in OpenROAD's Tcl
+PNR_VERSION_CMD = laypnr -version
+PNR_RUN = laypnr -exit -threads $(THREADS)
+
+# Pictures (the place-and-route tool draws none)
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
