@@ -179,6 +179,8 @@ module nru_binding_stack
   end
 
   // Entries
+  // The first free entry is loaded for every URI, even one whose push is lost,
+  // to keep the late valid out of the gate enables. It stays invalid then.
   for (genvar entry = 0; entry < STACK_ENTRIES; entry++) begin : g_entry
     logic entry_clk;
 
