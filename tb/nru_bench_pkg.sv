@@ -1,0 +1,1586 @@
+`timescale 1ns/1ps
+
+// Testbench sequences, checks and bus-functional models of the lanes and the ring
+package nru_bench_pkg;
+  import nru_model_pkg::*;
+  import nru_stimulus_pkg::*;
+
+  localparam int LANES = 4;
+  localparam bit [7:0] RING_NODE = 8'h4E;
+  localparam bit [31:0] ID_VALUE = 32'h4E525501;
+
+  localparam int REG_ID      = 'h00;
+  localparam int REG_CONTROL = 'h01;
+  localparam int REG_STATUS  = 'h02;
+  localparam int REG_NEXT_ID = 'h03;
+  localparam int REG_STALL   = 'h04;
+  localparam int REG_STRINGS = 'h08;
+  localparam int REG_INSERTS = 'h0C;
+  localparam int REG_ERRORS  = 'h10;
+
+  localparam int SWEEP_CYCLES = 512;
+  localparam int RING_GAP = 14;
+  localparam int STALL_LIMIT = 6000;
+  localparam int HISTORY = 1024;
+
+  // Every method carries a pragma that keeps Verilator from inlining it. Inlined, the
+  // ring and stimulus tasks multiply the generated code about twentyfold.
+  class nru_bench;
+
+    // Run settings and shared state
+
+    virtual nru_bench_if vif;
+    real          period_ns = 9.259;
+    string        test_name = "workload";
+    int           seed = 1;
+    int           errors = 0;
+    longint       cycle = 0;
+    nru_model     model;
+    random_source source;
+
+    // Failures
+
+    function void fail(string message);
+      /* verilator no_inline_task */
+      errors++;
+      $display("BENCH FAIL at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+      $error("%s", message);
+      if (errors >= 20) begin
+        $display("BENCH FAIL: too many errors");
+        $finish;
+      end
+    endfunction
+
+    // Core side: lane drivers, result and export consumers, checks
+
+    beat_t  send_queue [LANES][$];
+    beat_t  current_beat [LANES];
+    bit     presenting [LANES];
+    int     gap_left [LANES];
+    int     valid_percent [LANES];
+    int     result_percent [LANES];
+    bit     result_block [LANES];
+    int     export_percent = 100;
+    bit     export_block = 0;
+    bit     next_result_ready [LANES];
+    bit     next_export_ready = 0;
+
+    byte_queue_t assembly [LANES];
+    int          assembly_beats [LANES];
+    bit          assembly_start [LANES];
+    bit          assembly_stop [LANES];
+
+    typedef struct {
+      longint accepted;
+      int     tag;
+      bit     seen;
+    } pending_t;
+
+    pending_t     pending [LANES][$];
+    bit [27:0]    captured [int];
+    int           identifier_of [string];
+    bit           closed_expected [LANES];
+    bit           after_prefix [LANES];
+    bit           no_stall [LANES];
+    bit           xcheck_on = 0;
+    bit           reset_since_sample = 0;
+    bit           sweeping = 0;
+    longint       release_cycle = 0;
+    longint       first_ready_cycle = 0;
+    longint       last_progress = 0;
+    bit           held_result [LANES];
+    bit [27:0]    held_result_data [LANES];
+    bit           held_export = 0;
+    bit [129:0]   held_export_word = '0;
+    longint       strings_accepted = 0;
+    longint       results_taken = 0;
+    longint       export_words = 0;
+
+    // workload figures
+    bit           throughput_on = 0;
+    longint       window_cycles = 0;
+    longint       window_strings = 0;
+    longint       window_insert_cycles = 0;
+    bit           latency_on = 0;
+    longint       latency_from = 0;
+    int           latency_max = 0;
+
+    function bit [27:0] lane_result(int lane);
+      /* verilator no_inline_task */
+      return vif.result_data[28*lane +: 28];
+    endfunction
+
+    function string describe(bit [27:0] r);
+      /* verilator no_inline_task */
+      return $sformatf("id %0d ns %0d kind %0d status %0d ns_status %0d start %0d end %0d",
+                       r[9:0], r[19:10], r[21:20], r[23:22], r[25:24], r[26], r[27]);
+    endfunction
+
+    function void accept_beat(int lane);
+      /* verilator no_inline_task */
+      beat_t beat = current_beat[lane];
+      int length = (beat.length > 32) ? 32 : int'(beat.length);
+      bit last = (beat.kind != 3) || beat.last;
+      int count = last ? length : 32;
+      if (closed_expected[lane]) fail($sformatf("lane %0d took a beat while the block is closed", lane));
+      for (int i = 0; i < count; i++) assembly[lane].push_back(beat.data[8*i +: 8]);
+      assembly_beats[lane]++;
+      assembly_start[lane] |= beat.start;
+      assembly_stop[lane] |= beat.stop;
+      presenting[lane] = 0;
+      if (last) begin
+        pending_t entry;
+        void'(model.add_string(lane, beat.kind, assembly[lane], assembly_beats[lane],
+                               assembly_start[lane], assembly_stop[lane]));
+        entry.accepted = cycle;
+        entry.tag = beat.tag;
+        entry.seen = 0;
+        pending[lane].push_back(entry);
+        after_prefix[lane] = (beat.kind == 2);
+        strings_accepted++;
+        if (throughput_on) begin
+          window_strings++;
+          if (model.last_status == NEW) window_insert_cycles += insert_cost(model.last_length);
+        end
+        assembly[lane].delete();
+        assembly_beats[lane] = 0;
+        assembly_start[lane] = 0;
+        assembly_stop[lane] = 0;
+      end
+    endfunction
+
+    function void take_result(int lane, bit [27:0] data);
+      /* verilator no_inline_task */
+      result_entry_t expected;
+      pending_t entry;
+      string key;
+      results_taken++;
+      if (model.results[lane].size() == 0) begin
+        fail($sformatf("lane %0d: unexpected result %07x (%s)", lane, data, describe(data)));
+        return;
+      end
+      expected = model.results[lane].pop_front();
+      entry = pending[lane].pop_front();
+      if (data !== expected.result)
+        fail($sformatf("lane %0d result %07x (%s), expected %07x (%s) for string %s",
+                       lane, data, describe(data), expected.result, describe(expected.result),
+                       expected.text));
+      if (entry.tag != 0) captured[entry.tag] = data;
+      if (data[23:22] <= 1) begin
+        key = $sformatf("%0d:%s", expected.epoch, expected.text);
+        if (identifier_of.exists(key) && identifier_of[key] != int'(data[9:0]))
+          fail($sformatf("string %s changed identifier from %0d to %0d", expected.text,
+                         identifier_of[key], data[9:0]));
+        identifier_of[key] = data[9:0];
+      end
+    endfunction
+
+    function void take_export(bit [127:0] data, bit header, bit last);
+      /* verilator no_inline_task */
+      export_word_t expected;
+      export_words++;
+      if (model.exports.size() == 0) begin
+        fail($sformatf("unexpected export word %032x header %0d last %0d", data, header, last));
+        return;
+      end
+      expected = model.exports.pop_front();
+      if (data !== expected.data || header !== expected.header || last !== expected.last)
+        fail($sformatf("export word %032x header %0d last %0d, expected %032x header %0d last %0d",
+                       data, header, last, expected.data, expected.header, expected.last));
+    endfunction
+
+    function bit work_pending();
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++)
+        if (send_queue[l].size() > 0 || presenting[l] || model.results[l].size() > 0) return 1;
+      return model.exports.size() > 0;
+    endfunction
+
+    function void sample_core();
+      /* verilator no_inline_task */
+      bit progress = 0;
+      cycle++;
+
+      if (xcheck_on && $isunknown({vif.name_ready, vif.result_valid, vif.export_valid, vif.export_header,
+                                   vif.export_last, vif.ring_out_frame}))
+        fail($sformatf("unknown control output: ready %b result_valid %b export_valid %b header %b last %b ring_frame %b",
+                       vif.name_ready, vif.result_valid, vif.export_valid, vif.export_header, vif.export_last, vif.ring_out_frame));
+
+      if (vif.rst_n !== 1'b1 || sweeping) begin
+        if (xcheck_on && (vif.name_ready !== '0 || vif.result_valid !== '0 || vif.export_valid !== 1'b0))
+          if (vif.rst_n !== 1'b1 || vif.name_ready === '0)
+            fail($sformatf("outputs active during reset or sweep: ready %b result_valid %b export_valid %b",
+                           vif.name_ready, vif.result_valid, vif.export_valid));
+        if (vif.rst_n === 1'b1 && vif.name_ready !== '0) begin
+          sweeping = 0;
+          first_ready_cycle = cycle;
+          if (cycle - release_cycle < SWEEP_CYCLES)
+            fail($sformatf("block opened %0d cycles after reset, before the sweep", cycle - release_cycle));
+        end
+      end
+
+      if (vif.rst_n === 1'b1 && !sweeping) begin
+        // stability of offered results and exports
+        for (int l = 0; l < LANES; l++) begin
+          if (held_result[l] && !reset_since_sample &&
+              (vif.result_valid[l] !== 1'b1 || lane_result(l) !== held_result_data[l]))
+            fail($sformatf("lane %0d result changed or dropped before it was taken", l));
+        end
+        if (held_export && !reset_since_sample &&
+            (vif.export_valid !== 1'b1 || {vif.export_header, vif.export_last, vif.export_data} !== held_export_word))
+          fail("export word changed or dropped before it was taken");
+
+        for (int l = 0; l < LANES; l++) begin
+          if (presenting[l] && vif.name_ready[l] === 1'b1) begin
+            accept_beat(l);
+            progress = 1;
+          end else if (presenting[l] && no_stall[l]) begin
+            fail($sformatf("lane %0d lost a cycle", l));
+          end
+        end
+
+        for (int l = 0; l < LANES; l++) begin
+          held_result[l] = 0;
+          if (vif.result_valid[l] === 1'b1) begin
+            if (pending[l].size() > 0 && !pending[l][0].seen) begin
+              pending[l][0].seen = 1;
+              if (latency_on && pending[l][0].accepted >= latency_from &&
+                  cycle - pending[l][0].accepted > latency_max)
+                latency_max = int'(cycle - pending[l][0].accepted);
+            end
+            if (vif.result_ready[l] === 1'b1) begin
+              take_result(l, lane_result(l));
+              progress = 1;
+            end else begin
+              held_result[l] = 1;
+              held_result_data[l] = lane_result(l);
+            end
+          end
+        end
+
+        held_export = 0;
+        if (vif.export_valid === 1'b1) begin
+          if (vif.export_ready === 1'b1) begin
+            take_export(vif.export_data, vif.export_header, vif.export_last);
+            progress = 1;
+          end else begin
+            held_export = 1;
+            held_export_word = {vif.export_header, vif.export_last, vif.export_data};
+          end
+        end
+      end else begin
+        for (int l = 0; l < LANES; l++) held_result[l] = 0;
+        held_export = 0;
+      end
+      reset_since_sample = 0;
+
+      if (throughput_on) window_cycles++;
+      if (progress || !work_pending()) last_progress = cycle;
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("no progress for %0d cycles", STALL_LIMIT));
+        $finish;
+      end
+
+      // inputs for the next edge
+      for (int l = 0; l < LANES; l++) begin
+        if (!presenting[l]) begin
+          if (gap_left[l] > 0) gap_left[l]--;
+          else if (send_queue[l].size() > 0) begin
+            if (send_queue[l][0].gap > 0) begin
+              gap_left[l] = send_queue[l][0].gap - 1;
+              send_queue[l][0].gap = 0;
+            end else if (source.chance(valid_percent[l])) begin
+              current_beat[l] = send_queue[l].pop_front();
+              presenting[l] = 1;
+            end
+          end
+        end
+        next_result_ready[l] = !result_block[l] && source.chance(result_percent[l]);
+      end
+      next_export_ready = !export_block && source.chance(export_percent);
+    endfunction
+
+    function void drive_core();
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++) begin
+        beat_t beat = current_beat[l];
+        vif.name_valid[l] = presenting[l];
+        if (presenting[l]) begin
+          vif.name_data[256*l +: 256] = beat.data;
+          vif.name_length[6*l +: 6] = beat.length;
+          vif.name_kind[2*l +: 2] = beat.kind;
+          vif.name_last[l] = beat.last;
+          vif.name_start[l] = beat.start;
+          vif.name_end[l] = beat.stop;
+        end else begin
+          vif.name_data[256*l +: 256] = source.wide();
+          vif.name_length[6*l +: 6] = 6'(source.next());
+          vif.name_kind[2*l +: 2] = 2'(source.next());
+          vif.name_last[l] = source.chance(50);
+          vif.name_start[l] = source.chance(50);
+          vif.name_end[l] = source.chance(50);
+        end
+        vif.result_ready[l] = next_result_ready[l];
+      end
+      vif.export_ready = next_export_ready;
+    endfunction
+
+    task core_loop();
+      /* verilator no_inline_task */
+      forever begin
+        @(negedge vif.clk);
+        drive_core();
+        #(period_ns / 2.0 - 0.1);
+        sample_core();
+      end
+    endtask
+
+    // Resets
+
+    longint ring_cycle = 0;
+    longint reset_event_ring = -1000;
+
+    function void core_reset_seen();
+      /* verilator no_inline_task */
+      model.reset();
+      for (int l = 0; l < LANES; l++) begin
+        pending[l].delete();
+        assembly[l].delete();
+        assembly_beats[l] = 0;
+        assembly_start[l] = 0;
+        assembly_stop[l] = 0;
+        after_prefix[l] = 0;
+      end
+      reset_since_sample = 1;
+    endfunction
+
+    task watch_core_reset();
+      /* verilator no_inline_task */
+      forever begin
+        @(vif.rst_n);
+        reset_event_ring = ring_cycle;
+        if (vif.rst_n !== 1'b1) begin
+          core_reset_seen();
+        end else begin
+          sweeping = 1;
+          release_cycle = cycle;
+        end
+      end
+    endtask
+
+    task watch_ring_reset();
+      /* verilator no_inline_task */
+      forever begin
+        @(vif.ring_rst_n);
+        reset_event_ring = ring_cycle;
+        if (vif.ring_rst_n !== 1'b1) ring_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+        else ring_check_from = ring_cycle + 12;
+      end
+    endtask
+
+    task core_reset(real length_ns);
+      /* verilator no_inline_task */
+      @(negedge vif.clk);
+      #1.3;
+      vif.rst_n = 0;
+      #(length_ns);
+      vif.rst_n = 1;
+    endtask
+
+    task wait_open(int timeout = 4000);
+      /* verilator no_inline_task */
+      longint deadline = cycle + timeout;
+      repeat (2) @(negedge vif.clk);
+      while ((sweeping || vif.rst_n !== 1'b1) && cycle < deadline) @(negedge vif.clk);
+      if (sweeping || vif.rst_n !== 1'b1) fail("block did not open after reset");
+    endtask
+
+    // Ring side: monitor and bus-functional model
+
+    bit [8:0] ring_in_history [HISTORY];
+    bit [8:0] ring_out_history [HISTORY];
+    int       ring_position = 0;
+    bit [7:0] ring_address = 0;
+    longint   ring_check_from = 0;
+    event     ring_sixth_byte;
+
+
+    function void sample_ring();
+      /* verilator no_inline_task */
+      bit [8:0] previous;
+      ring_cycle++;
+      ring_in_history[ring_cycle % HISTORY] = {vif.ring_in_frame, vif.ring_in_data};
+      ring_out_history[ring_cycle % HISTORY] = {vif.ring_out_frame, vif.ring_out_data};
+      previous = ring_in_history[(ring_cycle - 1) % HISTORY];
+
+      if (vif.ring_rst_n !== 1'b1 && xcheck_on && vif.ring_out_frame !== 1'b0)
+        fail("ring_out_frame high during ring reset");
+      if (ring_cycle >= ring_check_from) begin
+        if (vif.ring_out_frame !== previous[8])
+          fail($sformatf("ring_out_frame %b, expected %b one cycle after the input", vif.ring_out_frame, previous[8]));
+        else if (previous[8]) begin
+          if (ring_position == 0) ring_address = previous[7:0];
+          if (ring_address != RING_NODE && vif.ring_out_data !== previous[7:0])
+            fail($sformatf("foreign frame byte %0d changed: %02x, expected %02x", ring_position,
+                           vif.ring_out_data, previous[7:0]));
+          if (ring_address == RING_NODE && ring_position == 0 && vif.ring_out_data !== RING_NODE)
+            fail($sformatf("own frame address byte %02x", vif.ring_out_data));
+        end
+      end
+      ring_position = previous[8] ? ring_position + 1 : 0;
+    endfunction
+
+    task ring_loop();
+      /* verilator no_inline_task */
+      forever begin
+        @(negedge vif.ring_clk);
+        #19.0;
+        sample_ring();
+      end
+    endtask
+
+    task ring_idle(int cycles);
+      /* verilator no_inline_task */
+      repeat (cycles) begin
+        @(negedge vif.ring_clk);
+        vif.ring_in_frame = 0;
+        vif.ring_in_data = 8'(source.next());
+      end
+    endtask
+
+    // Sends count bytes of a frame; returns what the node sent on, and the edge of byte 0
+    task ring_send(input bit [7:0] bytes [6], input int count,
+                   output bit [7:0] outputs [6], output longint first);
+      /* verilator no_inline_task */
+      for (int i = 0; i < count; i++) begin
+        @(negedge vif.ring_clk);
+        vif.ring_in_frame = 1;
+        vif.ring_in_data = bytes[i];
+        if (i == 0) first = ring_cycle + 1;
+        if (i == 5) ->ring_sixth_byte;
+      end
+      ring_idle(1);
+      while (ring_cycle < first + count) @(posedge vif.ring_clk);
+      for (int i = 0; i < 6; i++) outputs[i] = ring_out_history[(first + 1 + i) % HISTORY][7:0];
+    endtask
+
+    // what the next own frame must report
+    bit       ring_known = 0;
+    bit       ring_last_read = 0;
+    bit       ring_last_write = 0;
+    bit       ring_data_known = 0;
+    bit [31:0] ring_data = '0;
+    longint   ring_request_first = -1000;
+    longint   ring_request_done = -1000;
+
+    function bit ring_quiet_since(longint from);
+      /* verilator no_inline_task */
+      return reset_event_ring < from && vif.rst_n === 1'b1 && vif.ring_rst_n === 1'b1;
+    endfunction
+
+    task ring_access(input bit [7:0] command, input bit [31:0] write_data, input int count,
+                     output bit [7:0] response, output bit [31:0] read_data);
+      /* verilator no_inline_task */
+      bit [7:0] bytes [6];
+      bit [7:0] outputs [6];
+      longint first;
+      bit spaced, certain, core_down;
+      bytes = '{RING_NODE, command, write_data[7:0], write_data[15:8], write_data[23:16], write_data[31:24]};
+      core_down = (vif.rst_n === 1'b0) && reset_event_ring < ring_cycle - 4;
+      ring_send(bytes, count, outputs, first);
+      response = outputs[1];
+      read_data = {outputs[5], outputs[4], outputs[3], outputs[2]};
+      spaced = first + 1 - ring_request_done >= RING_GAP;
+      certain = ring_known && spaced && ring_quiet_since(ring_request_first - 8);
+
+      if (count >= 2 && ring_cycle >= ring_check_from) begin
+        if (response[7] !== 1'b1 || response[6:4] !== 3'b000)
+          fail($sformatf("ring response byte %02x: bit 7 must be 1 and bits 6:4 zero", response));
+        if (core_down && vif.rst_n === 1'b0 && response[2] !== 1'b1)
+          fail($sformatf("ring response %02x without core not ready while the core is in reset", response));
+        if (ring_quiet_since(first - 8) && response[2] !== 1'b0)
+          fail($sformatf("ring response %02x reports core not ready", response));
+        if (certain) begin
+          if (response[1] !== 1'b0) fail($sformatf("ring response %02x busy long after the request", response));
+          if (response[0] !== ring_last_read || response[3] !== ring_last_write)
+            fail($sformatf("ring response %02x, expected read %0d write %0d", response, ring_last_read, ring_last_write));
+          if (ring_data_known && count == 6 && read_data !== ring_data)
+            fail($sformatf("ring read data %08x, expected %08x", read_data, ring_data));
+        end
+      end
+
+      if (count == 6) begin
+        if (core_down && vif.rst_n === 1'b0) begin
+          // dropped: the last completed request stays
+        end else if (certain || (!ring_known && spaced && ring_quiet_since(first - 8))) begin
+          ring_known = ring_quiet_since(first - 8);
+          if (!command[7]) begin
+            ring_last_read = 1;
+            ring_last_write = 0;
+            ring_data_known = (command[6:0] == REG_ID);
+            ring_data = ID_VALUE;
+          end else begin
+            ring_last_read = 0;
+            ring_last_write = 1;
+            if (certain && response[0]) begin
+              ring_data_known = 1;
+              ring_data = read_data;
+            end
+          end
+        end else begin
+          ring_known = 0;
+        end
+        ring_request_first = first;
+        ring_request_done = first + 5;
+      end
+    endtask
+
+    task own_frame(input bit [7:0] command, input bit [31:0] write_data, input int count,
+                   output bit [7:0] response, output bit [31:0] read_data);
+      /* verilator no_inline_task */
+      ring_access(command, write_data, count, response, read_data);
+    endtask
+
+    task foreign_frame(input bit [7:0] bytes [6], input int count);
+      /* verilator no_inline_task */
+      bit [7:0] outputs [6];
+      longint first;
+      ring_send(bytes, count, outputs, first);
+    endtask
+
+    task ring_wait(int cycles);
+      /* verilator no_inline_task */
+      ring_idle(cycles);
+    endtask
+
+    task reg_write(int index, bit [31:0] value);
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] data;
+      own_frame({1'b1, 7'(index)}, value, 6, response, data);
+      ring_wait(RING_GAP);
+    endtask
+
+    // A read returns its data in the next own frame, which reads ID
+    task reg_read(int index, output bit [31:0] value);
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] data;
+      own_frame({1'b0, 7'(index)}, '0, 6, response, data);
+      ring_wait(RING_GAP);
+      own_frame({1'b0, 7'(REG_ID)}, '0, 6, response, value);
+      if (response[0] !== 1'b1) fail($sformatf("read of register %02x not completed: response %02x", index, response));
+      ring_wait(RING_GAP);
+    endtask
+
+    task expect_register(int index, bit [31:0] expected, string what);
+      /* verilator no_inline_task */
+      bit [31:0] value;
+      reg_read(index, value);
+      if (value !== expected) fail($sformatf("%s: register %02x reads %08x, expected %08x", what, index, value, expected));
+    endtask
+
+    // Polls a register until (value & mask) == want; returns the OR of every value seen
+    task poll_register(int index, bit [31:0] mask, bit [31:0] want, int tries,
+                       output bit [31:0] seen);
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] value;
+      seen = '0;
+      own_frame({1'b0, 7'(index)}, '0, 6, response, value);
+      for (int t = 0; t < tries; t++) begin
+        ring_wait(RING_GAP);
+        own_frame({1'b0, 7'(index)}, '0, 6, response, value);
+        seen |= value;
+        if ((value & mask) == want) begin
+          ring_wait(RING_GAP);
+          return;
+        end
+      end
+      fail($sformatf("register %02x never reached %08x under mask %08x", index, want, mask));
+    endtask
+
+    // Stimulus helpers
+
+    function void send(int lane, int kind, string text, bit start = 0, bit stop = 0,
+                       int gap = 0, int tag = 0);
+      /* verilator no_inline_task */
+      append(send_queue[lane], string_beats(kind, to_bytes(text), start, stop, gap, tag, source, 0));
+    endfunction
+
+    function void send_bytes(int lane, int kind, byte_queue_t text, bit start = 0,
+                             bit stop = 0, int gap = 0, int tag = 0);
+      /* verilator no_inline_task */
+      append(send_queue[lane], string_beats(kind, text, start, stop, gap, tag, source, 0));
+    endfunction
+
+    function void set_traffic(int valid, int result, int export_pct);
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++) begin
+        valid_percent[l] = valid;
+        result_percent[l] = result;
+        result_block[l] = 0;
+      end
+      export_percent = export_pct;
+      export_block = 0;
+    endfunction
+
+    function bit lanes_empty();
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++)
+        if (send_queue[l].size() > 0 || presenting[l] || gap_left[l] > 0) return 0;
+      return 1;
+    endfunction
+
+    function bit results_done();
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++)
+        if (model.results[l].size() > 0) return 0;
+      return 1;
+    endfunction
+
+    task wait_sent(int timeout = 20000);
+      /* verilator no_inline_task */
+      longint deadline = cycle + timeout;
+      while (!lanes_empty() && cycle < deadline) @(negedge vif.clk);
+      if (!lanes_empty()) fail("beats still waiting at the lanes");
+    endtask
+
+    task wait_idle(int timeout = 20000);
+      /* verilator no_inline_task */
+      longint deadline = cycle + timeout;
+      while (!(lanes_empty() && results_done() && model.exports.size() == 0) && cycle < deadline)
+        @(negedge vif.clk);
+      if (!lanes_empty() || !results_done() || model.exports.size() != 0)
+        fail($sformatf("not idle after %0d cycles: results %0d/%0d/%0d/%0d exports %0d", timeout,
+                       model.results[0].size(), model.results[1].size(), model.results[2].size(),
+                       model.results[3].size(), model.exports.size()));
+      repeat (4) @(negedge vif.clk);
+    endtask
+
+    task cycles(int count);
+      /* verilator no_inline_task */
+      repeat (count) @(negedge vif.clk);
+    endtask
+
+    function void flush_lanes();
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++) begin
+        send_queue[l].delete();
+        gap_left[l] = 0;
+      end
+    endfunction
+
+    function bit [27:0] result_of(int tag);
+      /* verilator no_inline_task */
+      if (!captured.exists(tag)) begin
+        fail($sformatf("no result for tagged string %0d", tag));
+        return '0;
+      end
+      return captured[tag];
+    endfunction
+
+    function void expect_fields(int tag, int status, int ns_status, int ns_id, string what);
+      /* verilator no_inline_task */
+      bit [27:0] r = result_of(tag);
+      if (r[23:22] != status || r[25:24] != ns_status || (ns_id >= 0 && r[19:10] != ns_id))
+        fail($sformatf("%s: %s, expected status %0d ns_status %0d ns %0d", what, describe(r),
+                       status, ns_status, ns_id));
+    endfunction
+
+    // A string not in the table whose set index is the given one
+    function byte_queue_t string_in_set(string stem, int set, int length = 0);
+      /* verilator no_inline_task */
+      for (int n = 0; n < 1000000; n++) begin
+        string text = $sformatf("%s%0d", stem, n);
+        byte_queue_t bytes;
+        while (length > 0 && text.len() < length) text = {text, "x"};
+        bytes = to_bytes(text);
+        if (fingerprint(bytes) % TABLE_SETS == set && !model.is_known(bytes)) return bytes;
+      end
+      return to_bytes(stem);
+    endfunction
+
+    // Strings of one length that are all new and fit their sets
+    function void fresh_strings(string stem, int length, int count, ref byte_queue_t list [$]);
+      /* verilator no_inline_task */
+      int used [TABLE_SETS];
+      foreach (used[s]) used[s] = model.set_used[s];
+      for (int n = 0; list.size() < count && n < 1000000; n++) begin
+        string text = $sformatf("%s%0d/", stem, n);
+        byte_queue_t bytes;
+        bit [55:0] fp;
+        bytes = to_bytes(text);
+        while (bytes.size() < length) bytes.push_back(8'h61 + bytes.size() % 26);
+        while (bytes.size() > length) void'(bytes.pop_back());
+        fp = fingerprint(bytes);
+        if (used[fp[8:0]] < 2 && !model.is_known(bytes) && model.next_id + list.size() < TABLE_IDS) begin
+          used[fp[8:0]]++;
+          list.push_back(bytes);
+        end
+      end
+    endfunction
+
+    function byte_queue_t padded(string text, int length);
+      /* verilator no_inline_task */
+      byte_queue_t bytes = to_bytes(text);
+      while (bytes.size() < length) bytes.push_back(8'h61 + bytes.size() % 26);
+      return bytes;
+    endfunction
+
+    task check_counters(string what);
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++) begin
+        expect_register(REG_STRINGS + l, model.strings[l], $sformatf("%s STRINGS[%0d]", what, l));
+        expect_register(REG_INSERTS + l, model.inserts[l], $sformatf("%s INSERTS[%0d]", what, l));
+        expect_register(REG_ERRORS + l, model.errors[l], $sformatf("%s ERRORS[%0d]", what, l));
+      end
+      expect_register(REG_NEXT_ID, model.next_id, {what, " NEXT_ID"});
+    endtask
+
+    // Random documents on every lane for a number of cycles
+    document_source documents [LANES];
+
+    task random_traffic(int length, bit vary_pressure);
+      /* verilator no_inline_task */
+      longint stop_at = cycle + length;
+      int phase_end = 0;
+      while (cycle < stop_at) begin
+        @(negedge vif.clk);
+        for (int l = 0; l < LANES; l++)
+          while (send_queue[l].size() < 6) documents[l].next_tag(send_queue[l]);
+        if (vary_pressure && cycle >= phase_end) begin
+          int mode = source.range(0, 5);
+          phase_end = int'(cycle) + source.range(50, 400);
+          for (int l = 0; l < LANES; l++) begin
+            valid_percent[l] = source.range(40, 100);
+            result_percent[l] = (mode == 1) ? source.range(5, 30) : source.range(50, 100);
+            result_block[l] = (mode == 2 && l == source.range(0, LANES - 1));
+          end
+          export_percent = (mode == 3) ? source.range(0, 10) : source.range(40, 100);
+          export_block = (mode == 4);
+        end
+      end
+    endtask
+
+    task drain_traffic();
+      /* verilator no_inline_task */
+      set_traffic(100, 100, 100);
+      wait_sent();
+      for (int l = 0; l < LANES; l++) begin
+        while (documents[l].open_elements.size() > 0) documents[l].end_tag(send_queue[l]);
+      end
+      wait_idle();
+    endtask
+
+    // Workload: SOAP traffic on every lane in every cycle
+
+    task test_workload();
+      /* verilator no_inline_task */
+      real throughput;
+      realtime window_start, window_end;
+      set_traffic(100, 100, 100);
+      for (int l = 0; l < LANES; l++) documents[l] = new(source, l, 1);
+
+      // warm-up: the vocabulary once
+      foreach (element_names[i]) send(i % LANES, 0, element_names[i]);
+      foreach (attribute_names[i]) send(i % LANES, 1, attribute_names[i]);
+      foreach (prefixes[i]) send(i % LANES, 2, prefixes[i]);
+      foreach (short_uris[i]) send(i % LANES, 3, short_uris[i]);
+      send(0, 1, "lang");
+      send(1, 1, "space");
+      wait_idle();
+
+      for (int l = 0; l < LANES; l++) documents[l].next_tag(send_queue[l]);
+      window_start = $realtime;
+      throughput_on = 1;
+      while (window_cycles < 6000) begin
+        @(negedge vif.clk);
+        for (int l = 0; l < LANES; l++)
+          while (send_queue[l].size() < 8) documents[l].next_tag(send_queue[l]);
+      end
+      throughput_on = 0;
+      window_end = $realtime;
+
+      // all-hit phase for the latency
+      for (int l = 0; l < LANES; l++) documents[l].new_name_permille = 0;
+      latency_from = cycle + 60;
+      latency_on = 1;
+      repeat (2000) begin
+        @(negedge vif.clk);
+        for (int l = 0; l < LANES; l++)
+          while (send_queue[l].size() < 8) documents[l].next_tag(send_queue[l]);
+      end
+      for (int l = 0; l < LANES; l++)
+        while (documents[l].open_elements.size() > 0) documents[l].end_tag(send_queue[l]);
+      wait_idle();
+      latency_on = 0;
+
+      throughput = 100.0 * (real'(window_strings) / LANES) / real'(window_cycles - window_insert_cycles);
+      $display("workload: %0d strings in %0d cycles, %0d insert cycles", window_strings, window_cycles,
+               window_insert_cycles);
+      $display("FIGURE throughput_pct %0.2f", throughput);
+      $display("FIGURE hit_latency_cycles %0d", latency_max);
+      $display("FIGURE workload_start_ns %0d", longint'(window_start));
+      $display("FIGURE workload_end_ns %0d", longint'(window_end));
+      if (throughput < 98.0) fail($sformatf("throughput %0.2f%% below 98%%", throughput));
+      if (latency_max > 12 || latency_max == 0) fail($sformatf("hit latency %0d cycles", latency_max));
+      check_counters("workload");
+    endtask
+
+    // Random traffic with back-pressure
+
+    task test_random();
+      /* verilator no_inline_task */
+      for (int l = 0; l < LANES; l++) documents[l] = new(source, l, 0);
+      set_traffic(80, 80, 80);
+      random_traffic(7000, 1);
+      drain_traffic();
+      check_counters("random");
+    endtask
+
+    // Directed cases
+
+    task cold_pairs(string stem);
+      /* verilator no_inline_task */
+      for (int d = 0; d < 10; d++) begin
+        string name = $sformatf("%s%0d", stem, d);
+        int first = d % 2;
+        int second = (d % 4 < 2) ? 1 - first : 2 + first;
+        send(first, 0, name, 0, 0, 0);
+        send(second, 0, name, 0, 0, d);
+        send(3 - first, 1, {name, "Attr"}, 0, 0, d / 2);
+      end
+      foreach (element_names[i]) if (i < 8) for (int l = 0; l < LANES; l++) send(l, 0, element_names[i]);
+    endtask
+
+    task test_directed();
+      /* verilator no_inline_task */
+      byte_queue_t names [$];
+      byte_queue_t uris [$];
+      int tag = 1000;
+
+      // cold start, then again with the export held
+      set_traffic(100, 100, 100);
+      cold_pairs("Cold");
+      wait_idle();
+      core_reset(200.0);
+      wait_open();
+      export_block = 1;
+      cold_pairs("Cold");
+      cycles(150);
+      export_block = 0;
+      wait_idle();
+      export_percent = 30;
+      cold_pairs("Warm");
+      wait_idle();
+
+      // all-new 32-byte names and 128-byte URIs
+      fresh_strings("BurstName", 32, 160, names);
+      fresh_strings("http://example.org/burst/", 128, 48, uris);
+      export_percent = 50;
+      foreach (names[i]) send_bytes(i % LANES, i % 2, names[i]);
+      wait_sent();
+      export_block = 1;
+      foreach (uris[i]) send_bytes(i % LANES, 3, uris[i]);
+      cycles(400);
+      export_block = 0;
+      export_percent = 100;
+      wait_idle();
+      names.delete();
+      uris.delete();
+      fresh_strings("MixedName", 32, 40, names);
+      fresh_strings("urn:mixed:", 100, 40, uris);
+      export_percent = 60;
+      foreach (names[i]) begin
+        send_bytes(i % LANES, 0, names[i]);
+        send_bytes((i + 1) % LANES, 3, uris[i]);
+      end
+      wait_idle();
+      export_percent = 100;
+
+      // back-to-back WS-Security declarations, new and then known
+      for (int round = 0; round < 5; round++) begin
+        for (int l = 0; l < LANES; l++) begin
+          send(l, 2, "wsse", 1, 0);
+          send(l, 3, WSSE_URI);
+          send(l, 2, "wsu");
+          send(l, 3, WSU_URI);
+          send(l, 0, "wsse:Security", 0, 0, 0, tag + 10*l + round);
+          send(l, 1, "wsu:Id", 0, 0, 0, tag + 100 + 10*l + round);
+          send(l, 0, "wsse:Security", 0, 1);
+        end
+        if (round == 0) wait_idle();
+        else if (round == 1) for (int l = 0; l < LANES; l++) no_stall[l] = 1;
+      end
+      wait_sent();
+      for (int l = 0; l < LANES; l++) no_stall[l] = 0;
+      wait_idle();
+      for (int l = 0; l < LANES; l++) begin
+        expect_fields(tag + 10*l + 4, KNOWN, NS_BOUND, -1, "wsse:Security");
+        expect_fields(tag + 100 + 10*l + 4, KNOWN, NS_BOUND, -1, "wsu:Id");
+      end
+
+      // xml prefix without and with a declaration
+      tag = 2000;
+      send(1, 0, "Body", 1, 0);
+      send(1, 1, "xml:lang", 0, 0, 0, tag);
+      send(1, 1, "xml:space", 0, 0, 0, tag + 1);
+      send(1, 2, "xml", 1, 0);
+      send(1, 3, XML_URI, 0, 0, 0, tag + 2);
+      send(1, 0, "Text");
+      send(1, 1, "xml:lang", 0, 0, 0, tag + 3);
+      send(1, 0, "Text", 0, 1);
+      send(1, 0, "Body", 0, 1);
+      wait_idle();
+      expect_fields(tag, NEW, NS_BOUND, 0, "xml:lang without a declaration");
+      expect_fields(tag + 1, NEW, NS_BOUND, 0, "xml:space without a declaration");
+      expect_fields(tag + 2, KNOWN, NS_NONE, 0, "declaration of the XML namespace");
+      if (result_of(tag + 2)[9:0] != 0) fail("the XML namespace URI did not hit identifier 0");
+      expect_fields(tag + 3, KNOWN, NS_BOUND, 0, "xml:lang with a declaration");
+
+      // <a xmlns="urn:x"><b xmlns=""/></a>, then without declarations
+      send(2, 3, "urn:x", 1, 0);
+      send(2, 0, "a", 0, 0, 0, tag + 10);
+      send(2, 3, "", 1, 0);
+      send(2, 0, "b", 0, 1, 0, tag + 11);
+      send(2, 0, "a", 0, 1);
+      send(2, 0, "a", 1, 0);
+      send(2, 0, "b", 1, 1, 0, tag + 12);
+      send(2, 0, "a", 0, 1);
+      wait_idle();
+      expect_fields(tag + 10, NEW, NS_BOUND, -1, "a in urn:x");
+      expect_fields(tag + 11, NEW, NS_NONE, 0, "b under xmlns=\"\"");
+      expect_fields(tag + 12, KNOWN, NS_NONE, 0, "b without declarations");
+      if (result_of(tag + 11)[25:24] != result_of(tag + 12)[25:24] ||
+          result_of(tag + 11)[19:0] != result_of(tag + 12)[19:0])
+        fail("b under xmlns=\"\" differs from b without declarations");
+
+      // a full result queue stops only its own lane
+      result_block[0] = 1;
+      for (int i = 0; i < 80; i++) for (int l = 0; l < LANES; l++) send(l, 0, element_names[i % 8]);
+      cycles(40);
+      for (int l = 1; l < LANES; l++) no_stall[l] = 1;
+      cycles(30);
+      for (int l = 1; l < LANES; l++) no_stall[l] = 0;
+      if (send_queue[0].size() < 40) fail("lane 0 went on with its result queue full");
+      result_block[0] = 0;
+      wait_idle();
+      check_counters("directed");
+    endtask
+
+    // Clear and resume
+
+    // Stops offering beats; only for lanes without an open string
+    function void withdraw_lanes();
+      /* verilator no_inline_task */
+      flush_lanes();
+      for (int l = 0; l < LANES; l++) presenting[l] = 0;
+    endfunction
+
+    function bit lane_open(int lane);
+      /* verilator no_inline_task */
+      return assembly_beats[lane] > 0 || after_prefix[lane];
+    endfunction
+
+    // During a drain: lets open strings finish through their last beat, and offers
+    // one more beat on every lane that must stay closed
+    task finish_open_strings();
+      /* verilator no_inline_task */
+      bit open [LANES];
+      bit busy = 1;
+      longint deadline = cycle + 3000;
+      for (int l = 0; l < LANES; l++) begin
+        beat_t keep [$];
+        bit done;
+        open[l] = lane_open(l);
+        done = !open[l] || (presenting[l] && (current_beat[l].kind != 3 || current_beat[l].last));
+        while (!done && send_queue[l].size() > 0) begin
+          keep.push_back(send_queue[l].pop_front());
+          done = keep[$].kind != 3 || keep[$].last;
+        end
+        send_queue[l] = keep;
+        closed_expected[l] = !open[l];
+      end
+      while (busy && cycle < deadline) begin
+        @(negedge vif.clk);
+        busy = 0;
+        for (int l = 0; l < LANES; l++)
+          if (open[l] && (send_queue[l].size() > 0 || presenting[l])) busy = 1;
+      end
+      if (busy) fail("an open string was not taken during the drain");
+      cycles(6);
+      for (int l = 0; l < LANES; l++) begin
+        closed_expected[l] = 1;
+        if (lane_open(l)) fail($sformatf("lane %0d still has an open string after the drain", l));
+        if (!presenting[l]) send(l, 0, "Closed");
+      end
+    endtask
+
+    task test_clear();
+      /* verilator no_inline_task */
+      byte_queue_t names [$];
+      byte_queue_t uri;
+      beat_t uri_beats [$];
+      bit [31:0] seen;
+      int tag = 3000;
+
+      set_traffic(100, 100, 100);
+      send(0, 0, "Envelope");
+      send(1, 0, "Header");
+      send(2, 0, "Body");
+      send(3, 1, "Id");
+      wait_idle();
+
+      // new strings pending, the export held, lane 1 inside a declaration, lane 2 inside a URI
+      fresh_strings("PendingName", 24, 120, names);
+      export_block = 1;
+      foreach (names[i]) send_bytes((i % 2) * 3, 0, names[i]);
+      send(1, 0, "Security", 1, 0);
+      send(1, 2, "wsse", 1, 0);
+      uri = padded("urn:clear:in:the:middle:", 120);
+      uri_beats = string_beats(3, uri, 1, 0, 0, 0, source, 1);
+      send(2, 0, "Timestamp", 1, 0);
+      send_queue[2].push_back(uri_beats.pop_front());
+      cycles(30);
+      while (send_queue[1].size() > 0 || send_queue[2].size() > 0 || presenting[1] || presenting[2])
+        @(negedge vif.clk);
+      reg_write(REG_CONTROL, 32'h1);
+      poll_register(REG_STATUS, 32'h2, 32'h2, 40, seen);
+      if (!lane_open(1) || !lane_open(2)) fail("lanes 1 and 2 should be open");
+      // a RESUME this early is ignored
+      reg_write(REG_CONTROL, 32'h2);
+
+      send(1, 3, WSSE_URI, 0, 0, 0, tag);
+      foreach (uri_beats[i]) send_queue[2].push_back(uri_beats[i]);
+      send_queue[2][$].tag = tag + 1;
+      finish_open_strings();
+      poll_register(REG_STATUS, 32'h7, 32'h4, 60, seen);
+      if (!seen[0]) fail("STATUS never showed the sweep");
+      expect_register(REG_NEXT_ID, 1, "NEXT_ID after the sweep");
+      cycles(300);
+      expect_register(REG_STATUS, 32'h4, "STATUS waiting after an early RESUME");
+
+      // old exports leave, then RESUME opens the block
+      model.clear();
+      export_block = 0;
+      while (model.exports.size() > 0) @(negedge vif.clk);
+      expect_register(REG_STATUS, 32'h4, "STATUS waiting after the export drained");
+      withdraw_lanes();
+      for (int l = 0; l < LANES; l++) begin
+        send(l, 0, (l == 0) ? "Header" : element_names[l + 20], 0, 0, 0, tag + 10 + l);
+        closed_expected[l] = 0;
+      end
+      reg_write(REG_CONTROL, 32'h2);
+      wait_idle();
+      for (int l = 0; l < LANES; l++) begin
+        bit [27:0] r = result_of(tag + 10 + l);
+        if (r[23:22] != NEW || r[9:0] != l + 1) fail($sformatf("first string after the clear: %s", describe(r)));
+      end
+      expect_fields(tag, NEW, NS_NONE, 0, "URI finished during the drain");
+      expect_register(REG_STATUS, 0, "STATUS after RESUME");
+
+      // second clear: random traffic, results slow on lane 3, CLEAR again while waiting
+      for (int l = 0; l < LANES; l++) documents[l] = new(source, l, 0);
+      set_traffic(90, 90, 70);
+      random_traffic(500, 0);
+      result_percent[3] = 10;
+      export_percent = 20;
+      cycles(20);
+      reg_write(REG_CONTROL, 32'h1);
+      poll_register(REG_STATUS, 32'h2, 32'h2, 40, seen);
+      finish_open_strings();
+      for (int l = 0; l < LANES; l++) documents[l].restart();
+      poll_register(REG_STATUS, 32'h7, 32'h4, 80, seen);
+      reg_write(REG_CONTROL, 32'h1);
+      model.clear();
+      export_percent = 100;
+      result_percent[3] = 100;
+      while (model.exports.size() > 0 || !results_done()) @(negedge vif.clk);
+      withdraw_lanes();
+      for (int l = 0; l < LANES; l++) begin
+        send(l, 0, "Envelope", 0, 0, 0, tag + 20 + l);
+        closed_expected[l] = 0;
+      end
+      reg_write(REG_CONTROL, 32'h2);
+      wait_idle();
+      for (int l = 0; l < LANES; l++)
+        if (result_of(tag + 20 + l)[9:0] != 1) fail("Envelope is not identifier 1 after the clear");
+      cycles(200);
+      expect_register(REG_STATUS, 0, "STATUS after a CLEAR written while waiting");
+
+      // third clear while idle
+      reg_write(REG_CONTROL, 32'h1);
+      poll_register(REG_STATUS, 32'h7, 32'h4, 80, seen);
+      model.clear();
+      reg_write(REG_CONTROL, 32'h2);
+      expect_register(REG_STATUS, 0, "STATUS after an idle clear");
+      send(2, 0, "Envelope", 0, 0, 0, tag + 30);
+      wait_idle();
+      expect_fields(tag + 30, NEW, NS_NONE, 0, "string after an idle clear");
+
+      set_traffic(90, 90, 90);
+      random_traffic(400, 0);
+      drain_traffic();
+      check_counters("clear");
+    endtask
+
+    // Limits
+
+    task test_limits();
+      /* verilator no_inline_task */
+      byte_queue_t a, b, c, d;
+      byte_queue_t names [$];
+      bit [31:0] seen;
+      int tag = 4000;
+      int set;
+
+      set_traffic(100, 100, 100);
+
+      // full set, one string at a time
+      set = 7;
+      a = string_in_set("SetA", set);
+      send_bytes(0, 0, a, 0, 0, 0, tag);
+      wait_idle();
+      b = string_in_set("SetB", set);
+      send_bytes(1, 1, b, 0, 0, 0, tag + 1);
+      wait_idle();
+      c = string_in_set("SetC", set);
+      send_bytes(2, 0, c, 0, 0, 0, tag + 2);
+      wait_idle();
+      send_bytes(3, 0, c, 0, 0, 0, tag + 3);
+      send_bytes(3, 1, a, 0, 0, 0, tag + 4);
+      wait_idle();
+      expect_fields(tag, NEW, NS_NONE, 0, "first of a set");
+      expect_fields(tag + 1, NEW, NS_NONE, 0, "second of a set");
+      expect_fields(tag + 2, NOT_INTERNED, NS_NONE, 0, "third of a set");
+      expect_fields(tag + 3, NOT_INTERNED, NS_NONE, 0, "third of a set again");
+      expect_fields(tag + 4, KNOWN, NS_NONE, 0, "first of a full set");
+
+      // three of a set in one group, and in consecutive groups
+      for (int variant = 0; variant < 3; variant++) begin
+        set = 100 + 50 * variant;
+        a = string_in_set("GroupA", set);
+        b = string_in_set("GroupB", set);
+        c = string_in_set("GroupC", set);
+        send_bytes(0, 0, a, 0, 0, 0, tag + 10 + 10*variant);
+        send_bytes(variant == 2 ? 0 : 1, 0, b, 0, 0, variant, tag + 11 + 10*variant);
+        send_bytes(variant == 2 ? 0 : 2, 0, c, 0, 0, variant, tag + 12 + 10*variant);
+        send_bytes(3, 0, a, 0, 0, variant * 2, tag + 13 + 10*variant);
+        wait_idle();
+        expect_fields(tag + 12 + 10*variant, NOT_INTERNED, NS_NONE, 0, "third of a set in nearby groups");
+      end
+
+      // URIs of four and five beats
+      a = padded("urn:four:beats:", 128);
+      b = padded("urn:five:beats:", 129);
+      c = padded("urn:five:full:", 160);
+      send(0, 2, "four", 1, 0);
+      send_bytes(0, 3, a, 0, 0, 0, tag + 40);
+      send(0, 2, "five", 0, 0);
+      send_bytes(0, 3, b, 0, 0, 0, tag + 41);
+      send(0, 3, "", 0, 0);
+      send_bytes(0, 3, c, 0, 0, 0, tag + 42);
+      send(0, 0, "four:Limit", 0, 0, 0, tag + 43);
+      send(0, 1, "five:size", 0, 0, 0, tag + 44);
+      send(0, 0, "Limit", 0, 0, 0, tag + 45);
+      send(0, 0, "four:Limit", 0, 1);
+      send_bytes(0, 3, a, 0, 0, 0, tag + 46);
+      wait_idle();
+      expect_fields(tag + 40, NEW, NS_NONE, 0, "URI of 128 bytes");
+      expect_fields(tag + 41, TOO_LONG, NS_NONE, 0, "URI of 129 bytes");
+      expect_fields(tag + 42, TOO_LONG, NS_NONE, 0, "URI of 160 bytes");
+      expect_fields(tag + 43, NEW, NS_BOUND, result_of(tag + 40)[9:0], "element bound to a 128-byte URI");
+      expect_fields(tag + 44, NEW, NS_UNRESOLVED, 0, "attribute bound to a too long URI");
+      expect_fields(tag + 45, KNOWN, NS_UNRESOLVED, 0, "default namespace bound to a too long URI");
+
+      // 33 declarations in one scope on lane 2
+      for (int i = 0; i < 33; i++) begin
+        send(2, 2, $sformatf("p%0d", i), i == 0, 0);
+        send(2, 3, $sformatf("urn:limit:%0d", i));
+      end
+      send(2, 0, "p0:Deep", 0, 0, 0, tag + 50);
+      send(2, 1, "p31:size", 0, 0, 0, tag + 51);
+      send(2, 0, "Inner", 1, 1, 0, tag + 52);
+      wait_idle();
+      expect_register(REG_STATUS, 32'h40, "STATUS with lane 2 in overflow");
+      send(2, 0, "p0:Deep", 0, 1);
+      send(2, 0, "Outer", 1, 0);
+      send(2, 1, "xml:lang", 0, 0, 0, tag + 53);
+      send(2, 0, "Outer", 0, 1);
+      wait_idle();
+      expect_fields(tag + 50, NEW, NS_UNRESOLVED, 0, "element in overflow");
+      expect_fields(tag + 51, NEW, NS_UNRESOLVED, 0, "attribute in overflow");
+      expect_fields(tag + 52, NEW, NS_UNRESOLVED, 0, "nested element in overflow");
+      expect_fields(tag + 53, NEW, NS_BOUND, 0, "after the overflow scope closed");
+      expect_register(REG_STATUS, 32'h00, "STATUS after the overflow ended");
+
+      // depth above 63 on lane 1, with a declaration inside
+      send(1, 3, "urn:depth", 0, 0);
+      for (int i = 1; i <= 64; i++) send(1, 0, "Nest", 1, 0, 0, (i >= 63) ? tag + 60 + i - 63 : 0);
+      send(1, 1, "Level", 0, 0, 0, tag + 62);
+      send(1, 2, "deep", 0, 0);
+      send(1, 3, "urn:deeper", 0, 0);
+      wait_idle();
+      expect_register(REG_STATUS, 32'h20, "STATUS with lane 1 beyond depth 63");
+      send(1, 0, "Nest", 0, 1);
+      send(1, 1, "Level", 0, 0, 0, tag + 63);
+      for (int i = 1; i <= 63; i++) send(1, 0, "Nest", 0, 1);
+      send(1, 0, "Nest", 1, 1, 0, tag + 64);
+      wait_idle();
+      expect_fields(tag + 60, KNOWN, NS_BOUND, -1, "element at depth 63");
+      expect_fields(tag + 61, KNOWN, NS_UNRESOLVED, 0, "element at depth 64");
+      expect_fields(tag + 62, NEW, NS_UNRESOLVED, 0, "attribute at depth 64");
+      expect_fields(tag + 63, KNOWN, NS_NONE, 0, "attribute after depth 64 closed");
+      expect_fields(tag + 64, KNOWN, NS_BOUND, -1, "element bound at depth 1 again");
+      expect_register(REG_STATUS, 32'h00, "STATUS after depth 64 closed");
+      check_counters("limits");
+
+      // full table from a cold start
+      core_reset(200.0);
+      wait_open();
+      fresh_strings("t", 8, TABLE_IDS - 1, names);
+      if (names.size() != TABLE_IDS - 1) fail($sformatf("found only %0d strings for the table", names.size()));
+      export_percent = 90;
+      foreach (names[i]) send_bytes(i % LANES, (i / LANES) % 2, names[i]);
+      wait_idle(40000);
+      expect_register(REG_NEXT_ID, TABLE_IDS, "NEXT_ID with the table full");
+      expect_register(REG_STATUS, 32'h08, "STATUS with the table full");
+      d = string_in_set("Spare", 3);
+      send_bytes(0, 0, d, 0, 0, 0, tag + 70);
+      send_bytes(1, 0, names[5], 0, 0, 0, tag + 71);
+      send(2, 2, "full", 1, 0);
+      send(2, 3, "urn:table:full", 0, 0, 0, tag + 72);
+      send(2, 0, "full:Item", 0, 0, 0, tag + 73);
+      send(2, 0, "full:Item", 0, 1);
+      wait_idle();
+      expect_fields(tag + 70, NOT_INTERNED, NS_NONE, 0, "string with the table full");
+      expect_fields(tag + 71, KNOWN, NS_NONE, 0, "known string with the table full");
+      expect_fields(tag + 72, NOT_INTERNED, NS_NONE, 0, "URI with the table full");
+      expect_fields(tag + 73, NOT_INTERNED, NS_UNRESOLVED, 0, "element bound to a URI that was not interned");
+      check_counters("full table");
+    endtask
+
+    // Register ring
+
+    task test_ring();
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] data;
+      bit [7:0] bytes [6];
+      bit [7:0] outputs [6];
+      longint first;
+
+      set_traffic(100, 100, 100);
+      expect_register(REG_ID, ID_VALUE, "ID");
+      expect_register(REG_STATUS, 0, "STATUS idle");
+      expect_register(REG_NEXT_ID, 1, "NEXT_ID after reset");
+      expect_register(REG_CONTROL, 0, "CONTROL");
+      expect_register(REG_STALL, 0, "STALL after reset");
+      foreach (bytes[i]) bytes[i] = 0;
+      for (int index = 5; index < 128; index += 9) begin
+        if (index >= REG_STRINGS && index < REG_ERRORS + LANES) continue;
+        reg_write(index, 32'hA5A5_0000 + index);
+        expect_register(index, 0, "unused register");
+      end
+
+      // frames to other nodes pass unchanged and make no request
+      for (int f = 0; f < 12; f++) begin
+        bit [7:0] address;
+        do address = 8'(source.next()); while (address == RING_NODE);
+        if (f < 8) address = RING_NODE ^ (8'h1 << f);
+        bytes = '{address, 8'h88, 8'h11, 8'h22, 8'h33, 8'h44};
+        if (f >= 8) foreach (bytes[i]) if (i > 0) bytes[i] = 8'(source.next());
+        foreign_frame(bytes, 6);
+        ring_wait(f % 3 + 1);
+      end
+      ring_wait(RING_GAP);
+      expect_register(REG_STRINGS, 0, "STRINGS[0] after foreign frames");
+
+      // counters follow traffic, take writes and wrap
+      send(0, 0, "Envelope");
+      send(0, 0, "soap:Envelope");
+      send_bytes(1, 3, padded("urn:ring:", 150));
+      for (int i = 0; i < 6; i++) send(i % LANES, 0, element_names[i]);
+      send(1, 1, "a:b");
+      send(2, 2, "soap");
+      send(3, 0, "Body", 1, 1);
+      wait_idle();
+      check_counters("ring traffic");
+      reg_write(REG_STRINGS + 1, 32'h1234_5678);
+      reg_write(REG_INSERTS + 2, 32'hFFFF_FFFF);
+      reg_write(REG_ERRORS + 3, 32'hFFFF_FFFE);
+      reg_write(REG_STALL, 32'h0000_0100);
+      model.strings[1] = 32'h1234_5678;
+      model.inserts[2] = 32'hFFFF_FFFF;
+      model.errors[3] = 32'hFFFF_FFFE;
+      check_counters("after counter writes");
+      expect_register(REG_STALL, 32'h100, "STALL after a write");
+      for (int i = 0; i < 6; i++) begin
+        send(1, 0, element_names[i]);
+        send(2, 0, $sformatf("Wrap%0d", i));
+        send(3, 0, $sformatf("u%0d:Err", i));
+      end
+      wait_idle();
+      check_counters("after wrapping");
+
+      // hits never hold the front
+      for (int i = 0; i < 200; i++) send(i % LANES, 0, element_names[i % 6]);
+      expect_register(REG_STALL, 32'h100, "STALL after hits");
+      wait_idle();
+      expect_register(REG_STALL, 32'h100, "STALL after hits");
+      for (int i = 0; i < 8; i++) send(i % LANES, 0, $sformatf("Stall%0d", i));
+      wait_idle();
+      reg_read(REG_STALL, data);
+      if (data <= 32'h100) fail($sformatf("STALL %08x did not count the inserts", data));
+
+      // a short frame makes no request
+      bytes = '{RING_NODE, {1'b1, 7'(REG_STRINGS)}, 8'hEF, 8'hBE, 8'hAD, 8'hDE};
+      own_frame(bytes[1], 32'hDEADBEEF, 3, response, data);
+      ring_wait(RING_GAP);
+      own_frame(bytes[1], 32'hDEADBEEF, 5, response, data);
+      ring_wait(RING_GAP);
+      expect_register(REG_STRINGS, model.strings[0], "STRINGS[0] after short frames");
+
+      // frames back to back are taken
+      own_frame({1'b1, 7'(REG_STRINGS + 2)}, 32'h0000_0AAA, 6, response, data);
+      ring_wait(1);
+      own_frame({1'b1, 7'(REG_INSERTS + 2)}, 32'h0000_0BBB, 6, response, data);
+      ring_wait(1);
+      own_frame({1'b1, 7'(REG_ERRORS + 2)}, 32'h0000_0CCC, 6, response, data);
+      ring_wait(RING_GAP);
+      model.strings[2] = 32'hAAA;
+      model.inserts[2] = 32'hBBB;
+      model.errors[2] = 32'hCCC;
+      check_counters("after back-to-back writes");
+
+      // the core in reset answers not ready and drops the request
+      reg_read(REG_ID, data);
+      fork
+        begin
+          @(negedge vif.clk);
+          vif.rst_n = 0;
+          #1200.0;
+          vif.rst_n = 1;
+        end
+        begin
+          ring_wait(8);
+          own_frame({1'b1, 7'(REG_STALL)}, 32'h77, 6, response, data);
+          if (!response[2]) fail($sformatf("response %02x while the core is in reset", response));
+          ring_wait(RING_GAP);
+        end
+      join
+      wait_open();
+      ring_wait(RING_GAP);
+      own_frame({1'b0, 7'(REG_ID)}, 0, 6, response, data);
+      if (response[3:0] !== 4'b0001 || data !== ID_VALUE)
+        fail($sformatf("after a dropped request the response is %02x with data %08x", response, data));
+      ring_wait(RING_GAP);
+      expect_register(REG_STALL, 0, "STALL after a request dropped in reset");
+      check_counters("after the core reset");
+    endtask
+
+    // Resets in traffic
+
+    task ring_reset(real length_ns);
+      /* verilator no_inline_task */
+      @(negedge vif.ring_clk);
+      #3.1;
+      vif.ring_rst_n = 0;
+      ring_known = 0;
+      #(length_ns);
+      vif.ring_rst_n = 1;
+    endtask
+
+    task reset_in_traffic(real core_ns, real ring_ns, int traffic);
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] data;
+      for (int l = 0; l < LANES; l++) documents[l] = new(source, l, 0);
+      set_traffic(85, 85, 85);
+      random_traffic(traffic, 1);
+      if (core_ns > 0) begin
+        fork
+          core_reset(core_ns);
+          if (ring_ns > 0) ring_reset(ring_ns);
+        join
+        withdraw_lanes();
+        set_traffic(100, 100, 100);
+        // a beat waits on every lane for the block to open
+        for (int l = 0; l < LANES; l++) begin
+          send(l, l % 2, element_names[l], 0, 0, 0, 5000 + l);
+          documents[l].restart();
+        end
+        if (ring_ns > 0) begin
+          own_frame({1'b0, 7'(REG_ID)}, 0, 6, response, data);
+          ring_wait(RING_GAP);
+        end
+        wait_open();
+        wait_idle();
+        for (int l = 0; l < LANES; l++) expect_fields(5000 + l, NEW, NS_NONE, 0, "first beat after a core reset");
+        if (result_of(5000)[9:0] != 1) fail("the first string after a core reset is not identifier 1");
+      end else begin
+        // the ring alone: the core goes on undisturbed
+        fork
+          random_traffic(400, 1);
+          begin
+            ring_reset(ring_ns);
+            own_frame({1'b0, 7'(REG_ID)}, 0, 6, response, data);
+            ring_wait(RING_GAP);
+          end
+        join
+      end
+      expect_register(REG_ID, ID_VALUE, "ID after a reset");
+      set_traffic(90, 90, 90);
+      random_traffic(300, 0);
+      drain_traffic();
+      check_counters("after a reset");
+    endtask
+
+    task test_resets();
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] data;
+      // each reset alone in traffic
+      reset_in_traffic(400.0, 0, 800);
+      for (int l = 0; l < LANES; l++) documents[l] = new(source, l, 0);
+      set_traffic(85, 85, 85);
+      fork
+        random_traffic(600, 1);
+        begin
+          ring_wait(20);
+          fork
+            own_frame({1'b0, 7'(REG_STATUS)}, 0, 6, response, data);
+            begin
+              ring_wait(3);
+              ring_reset(400.0);
+            end
+          join
+          ring_wait(2);
+          own_frame({1'b0, 7'(REG_ID)}, 0, 6, response, data);
+          ring_wait(RING_GAP);
+        end
+      join
+      drain_traffic();
+      check_counters("after a ring reset in a frame");
+
+      // minimum lengths: core alone, ring alone, both
+      reset_in_traffic(160.0, 0, 300);
+      reset_in_traffic(0, 160.0, 300);
+      reset_in_traffic(160.0, 160.0, 300);
+    endtask
+
+    // Resets from random states and over a register access
+
+    task test_reset_sweep();
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] data;
+      for (int round = 0; round < 3; round++)
+        reset_in_traffic(160.0 + 40.0 * round, (round == 2) ? 200.0 : 0, source.range(200, 1200));
+
+      set_traffic(100, 100, 100);
+      for (int offset = 0; offset < 28; offset++) begin
+        bit write = (offset % 2 == 0);
+        fork
+          own_frame(write ? {1'b1, 7'(REG_STRINGS)} : {1'b0, 7'(REG_ID)}, 32'h100 + offset, 6, response, data);
+          begin
+            @(ring_sixth_byte);
+            #(20.0 + offset * period_ns);
+            vif.rst_n = 0;
+            #160.0;
+            vif.rst_n = 1;
+          end
+        join
+        ring_wait(RING_GAP);
+        reg_read(REG_ID, data);
+        if (data !== ID_VALUE) fail($sformatf("ID reads %08x after a reset at offset %0d", data, offset));
+        reg_read(REG_STRINGS, data);
+        if (data !== 0 && data !== 32'h100 + offset)
+          fail($sformatf("STRINGS[0] reads %08x after a write cut by a reset at offset %0d", data, offset));
+      end
+      wait_open();
+      for (int l = 0; l < LANES; l++) documents[l] = new(source, l, 0);
+      set_traffic(90, 90, 90);
+      random_traffic(400, 0);
+      drain_traffic();
+      check_counters("after the reset sweep");
+    endtask
+
+    // Run
+
+    function new(virtual nru_bench_if vif);
+      this.vif = vif;
+    endfunction
+
+    task watchdog(realtime limit_ns);
+      /* verilator no_inline_task */
+      #(limit_ns);
+      fail("watchdog: the run did not finish");
+      $finish;
+    endtask
+
+    task run();
+      /* verilator no_inline_task */
+      void'($value$plusargs("period_ns=%f", period_ns));
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      source = new(seed);
+      model = new(LANES);
+      for (int l = 0; l < LANES; l++) begin
+        valid_percent[l] = 100;
+        result_percent[l] = 100;
+        result_block[l] = 0;
+        presenting[l] = 0;
+        gap_left[l] = 0;
+        closed_expected[l] = 0;
+        after_prefix[l] = 0;
+        no_stall[l] = 0;
+        held_result[l] = 0;
+        assembly_beats[l] = 0;
+        assembly_start[l] = 0;
+        assembly_stop[l] = 0;
+        next_result_ready[l] = 1;
+      end
+      if (fingerprint_selftest() != 0) fail("the model's fingerprint does not match the specification's vectors");
+      fork
+        core_loop();
+        ring_loop();
+        watch_core_reset();
+        watch_ring_reset();
+        watchdog(20.0e6);
+      join_none
+
+      #200.0;
+      xcheck_on = 1;
+      #220.0;
+      vif.ring_rst_n = 1;
+      #37.0;
+      vif.rst_n = 1;
+      wait_open();
+      ring_wait(4);
+
+      case (test_name)
+        "workload":    test_workload();
+        "random":      test_random();
+        "directed":    test_directed();
+        "clear":       test_clear();
+        "limits":      test_limits();
+        "ring":        test_ring();
+        "resets":      test_resets();
+        "reset_sweep": test_reset_sweep();
+        default:       fail({"unknown test ", test_name});
+      endcase
+
+      wait_idle();
+      $display("%0d strings, %0d results, %0d export words, %0d cycles", strings_accepted,
+               results_taken, export_words, cycle);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
