@@ -5,6 +5,8 @@ include tools/tools.mk
 TOP := nru
 DESIGN ?= design.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN))
+# Top parameters for a trial, such as LANES=3
+PARAMETERS ?=
 BUILD ?= build/flow
 VIEWS := $(BUILD)/views
 SYNTH_DIR := $(BUILD)/synth
@@ -38,14 +40,14 @@ views:
 # Synthesis at the slow corner
 synth: views
 	@$(RUN) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.out $(NETLIST) \
-	  "NRU_SYNTH_DIR=$(SYNTH_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN)" \
+	  "NRU_SYNTH_DIR=$(SYNTH_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_PARAMETERS='$(PARAMETERS)' NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN)" \
 	  $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
 
 # Cell counts by unit, from a second synthesis that keeps every module
 synth-units: views
 	@$(RUN) $(UNITS_DIR)/units.stamp $(UNITS_DIR)/synth.out $(UNITS_DIR)/units.txt \
-	  "NRU_KEEP_MODULES=1 NRU_SYNTH_DIR=$(UNITS_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN) && \
-	   python3 scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) > $(UNITS_DIR)/units.txt" \
+	  "NRU_KEEP_MODULES=1 NRU_SYNTH_DIR=$(UNITS_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_PARAMETERS='$(PARAMETERS)' NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN) && \
+	   python3 scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) 3 > $(UNITS_DIR)/units.txt" \
 	  $(RTL_FILES) tools/synth.tcl scripts/unit_cells.py $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
 
 # Layout stages, each rerun only when the content of its inputs changes

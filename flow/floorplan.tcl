@@ -80,17 +80,14 @@ set dout1_span [pin_span $sram "dout1*"]
 
 # Group the macros by name: table copy A, table copy B, export buffer
 set groups [dict create copy_a {} copy_b {} export {}]
-foreach inst [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $srams] {
-    set name [$inst getName]
-    if {[string match *u_table*copy_a* $name]} {
-        dict lappend groups copy_a $inst
-    } elseif {[string match *u_table*copy_b* $name]} {
-        dict lappend groups copy_b $inst
-    } elseif {[string match *u_export* $name]} {
-        dict lappend groups export $inst
-    } else {
-        error "SRAM $name belongs to neither table copy nor the export buffer"
+foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+    set name [string map {\\ {}} [$inst getName]]
+    set found ""
+    dict for {group pattern} $sram_groups {
+        if {[regexp $pattern $name]} { set found $group }
     }
+    if {$found eq ""} { error "SRAM $name belongs to neither table copy nor the export buffer" }
+    dict lappend groups $found $inst
 }
 dict for {group members} $groups {
     if {[llength $members] != 4} { error "group $group has [llength $members] SRAMs, not 4" }
@@ -131,8 +128,15 @@ if {[open_area $low] >= $open_needed} {
 }
 set core_height [expr {max($core_height, $block_height + $north_strip)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The die limit wins over the utilisation target; the layout check then reports the miss.
+set largest_core [expr {floor((sqrt($die_limit_um2 / $aspect_ratio) - 2 * $core_margin) / $row_height) * $row_height}]
+if {$core_height > $largest_core} {
+    puts "floorplan: the target utilisation needs a die over the limit, so the die is held at the limit"
+    set core_height $largest_core
+}
 set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {ceil($aspect_ratio * $die_height / 0.46) * 0.46}]
+set die_width [expr {floor($aspect_ratio * $die_height / 0.46) * 0.46}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set die_area [expr {$die_width * $die_height}]
 set open_area [expr {$core_width * $core_height - $block_width * $block_height + $band_area}]

@@ -29,14 +29,15 @@ proc result_ports {lane} {
     for {set bit [expr {$lane * 28}]} {$bit < ($lane + 1) * 28} {incr bit} { lappend names "result_data\[$bit\]" }
     return $names
 }
+set lanes [llength [ports name_valid*]]
 
 # Clock and reset at the southwest corner
 set corner_top 60
 set_io_pin_constraint -pin_names $corner_pins -region left:20-$corner_top
 
 # Lane bands, lane 0 northmost, on both the west (names) and east (results) edges
-set band_height [expr {($die_y2 - $die_y1) / 4.0}]
-for {set lane 0} {$lane < 4} {incr lane} {
+set band_height [expr {($die_y2 - $die_y1) / $lanes}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
     set top [expr {$die_y2 - $lane * $band_height}]
     set bottom [expr {max($top - $band_height, $corner_top)}]
     set_io_pin_constraint -pin_names [lane_ports $lane] -region [format "left:%.0f-%.0f" [expr {$bottom + 5}] [expr {$top - 5}]]

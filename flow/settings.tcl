@@ -34,6 +34,12 @@ set core_margin 10.0
 set placement_growth 0.06
 
 # Macro block at the east side: 3 columns by 4 rows of SRAMs
+# SRAM groups by instance name, matched as regular expressions on the unescaped name
+set sram_groups {
+    copy_a {u_table\..*copy\[0\]}
+    copy_b {u_table\..*copy\[1\]}
+    export {u_export}
+}
 set macro_channel 60.0
 set middle_channel 120.0
 set macro_halo 4.0
@@ -72,7 +78,7 @@ set scan_chain_limit 1000
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
-set sync_first_stage {*u_sync*stage1*}
+set sync_first_stage {*_sync.stage1*}
 
 # Placement
 set place_density 0.62

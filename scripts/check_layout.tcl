@@ -87,11 +87,12 @@ foreach inst $srams {
     set row [lsearch -real $rows [um [[$inst getBBox] yMin]]]
     set wanted [expr {$row % 2 ? "MX" : "R0"}]
     if {[$inst getOrient] ne $wanted} { set orient_ok 0; lappend details "$name [$inst getOrient] in row $row" }
-    if {[string match *u_export* $name]} {
+    set plain [string map {\\ {}} $name]
+    if {[regexp [dict get $sram_groups export] $plain]} {
         if {$column != 2} { set group_ok 0 }
-    } elseif {[string match *copy_a* $name]} {
+    } elseif {[regexp [dict get $sram_groups copy_a] $plain]} {
         if {$column == 2 || $row > 1} { set group_ok 0 }
-    } elseif {[string match *copy_b* $name]} {
+    } elseif {[regexp [dict get $sram_groups copy_b] $plain]} {
         if {$column == 2 || $row < 2} { set group_ok 0 }
     } else {
         set group_ok 0
@@ -169,6 +170,9 @@ proc side {bterm} {
     return inside
 }
 set widths {name_data 256 name_length 6 name_kind 2 name_valid 1 name_ready 1 name_last 1 name_start 1 name_end 1 result_data 28 result_valid 1 result_ready 1}
+set lanes 0
+foreach bterm [$block getBTerms] { if {[string match name_valid* [$bterm getName]]} { incr lanes } }
+set lanes [expr {max($lanes, 1)}]
 set misplaced {}
 set layers_ok 1
 foreach bterm [$block getBTerms] {
@@ -195,7 +199,7 @@ foreach bterm [$block getBTerms] {
     if {$ok && [dict exists $widths $base]} {
         set lane [expr {$bit / [dict get $widths $base]}]
         lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
-        set band [expr {($die_y2 - $die_y1) / 4.0}]
+        set band [expr {($die_y2 - $die_y1) / $lanes}]
         set from_top [expr {$die_y2 - ($y1 + $y2) / 2}]
         if {$from_top < $lane * $band - 1 || $from_top > ($lane + 1) * $band + 1} { set ok 0 }
     }

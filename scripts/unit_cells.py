@@ -21,28 +21,40 @@ def leaves(module):
     return count
 
 top = sys.argv[2] if len(sys.argv) > 2 else "nru"
-rows = []
-glue = defaultdict(int)
-for cell, instance in modules[top]:
-    if cell in modules:
-        rows.append((instance.strip().lstrip("\\"), re.sub(r"(__[0-9a-f]{8}|\$\d+)$", "", cell), leaves(cell)))
-    elif cell not in ("input", "output", "wire", "inout", "assign"):
-        glue["register" if re.search(r"__s?e?df|__dl", cell) else "logic"] += 1
-rows.append(("(top level)", top, glue))
+depth_limit = int(sys.argv[3]) if len(sys.argv) > 3 else 3
+
+def family(module):
+    return re.sub(r"(__[0-9a-f]{8}|\$v?\d+)$", "", module)
 
 def total(count):
     return count["register"] + count["logic"]
 
-print(f"{'unit':48} {'module':16} {'cells':>8} {'registers':>10}")
-for instance, module, count in sorted(rows, key=lambda row: row[0]):
-    print(f"{instance:48} {module:16} {total(count):8d} {count['register']:10d}")
+# Hierarchy down to the depth limit; what a level holds itself is shown as (own logic)
+print(f"{'unit':56} {'module':22} {'cells':>8} {'registers':>10}")
 by_module = defaultdict(lambda: [0, 0, 0])
-for _, module, count in rows:
-    by_module[module][0] += 1
-    by_module[module][1] += total(count)
-    by_module[module][2] += count["register"]
+
+def show(module, path, depth):
+    own = defaultdict(int)
+    for cell, instance in modules[module]:
+        if cell in modules:
+            name = instance.strip().lstrip("\\")
+            count = leaves(cell)
+            by_module[family(cell)][0] += 1
+            if depth < depth_limit:
+                print(f"{'  ' * depth + name:56} {family(cell):22} {total(count):8d} {count['register']:10d}")
+                show(cell, f"{path}.{name}", depth + 1)
+        elif cell not in ("input", "output", "wire", "inout", "assign"):
+            own["register" if re.search(r"__s?e?df|__dl", cell) else "logic"] += 1
+    nested = any(cell in modules for cell, _ in modules[module])
+    if nested and total(own) and depth < depth_limit:
+        print(f"{'  ' * depth + '(own logic)':56} {'':22} {total(own):8d} {own['register']:10d}")
+    by_module[family(module)][1] += total(own)
+    by_module[family(module)][2] += own["register"]
+
+whole = leaves(top)
+print(f"{top:56} {top:22} {total(whole):8d} {whole['register']:10d}")
+show(top, top, 1)
 print()
-print(f"{'module':24} {'instances':>9} {'cells':>8} {'registers':>10}")
+print(f"{'module':24} {'instances':>9} {'own cells':>10} {'registers':>10}")
 for module, (instances, cells, registers) in sorted(by_module.items(), key=lambda item: -item[1][1]):
-    print(f"{module:24} {instances:9d} {cells:8d} {registers:10d}")
-print(f"{'all':24} {'':9} {sum(row[1] for row in by_module.values()):8d} {sum(row[2] for row in by_module.values()):10d}")
+    print(f"{module:24} {instances:9d} {cells:10d} {registers:10d}")

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1000000 1000000 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 2000 BY 1 STEP 460 0 ;
 COMPONENTS 3 ;
-- u_table.u_copy_a.u_bank0 sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 20000 20000 ) S ;
+- u_core.u_table.g_copy\[0\].g_macro\[0\].u_sram.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 20000 20000 ) S ;
 - stray_flop sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 30000 460000 ) N ;
 - stray_gate sky130_fd_sc_hd__inv_1 + PLACED ( 900000 10880 ) N ;
 END COMPONENTS
