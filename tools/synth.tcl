@@ -15,6 +15,9 @@ set_thread_count $::env(NRU_THREADS)
 # Design
 foreach path $::env(NRU_RTL) { read_rtl $path }
 read_rtl -top $::env(NRU_TOP)
+if {[info exists ::env(NRU_PARAMETERS)]} {
+    foreach parameter $::env(NRU_PARAMETERS) { read_rtl -parameter $parameter }
+}
 if {[info exists ::env(NRU_RTL_INCLUDE)]} {
     foreach dir $::env(NRU_RTL_INCLUDE) { read_rtl -include $dir }
 }
