@@ -842,16 +842,20 @@ package nru_bench_pkg;
 
     // Directed cases
 
+    // One new name on two lanes, d cycles apart, in both orders; then one name on all lanes
     task cold_pairs(string stem);
       /* verilator no_inline_task */
-      for (int d = 0; d < 10; d++) begin
-        string name = $sformatf("%s%0d", stem, d);
-        int first = d % 2;
-        int second = (d % 4 < 2) ? 1 - first : 2 + first;
-        send(first, 0, name, 0, 0, 0);
-        send(second, 0, name, 0, 0, d);
-        send(3 - first, 1, {name, "Attr"}, 0, 0, d / 2);
+      for (int d = 0; d < 9; d++) begin
+        for (int order = 0; order < 4; order++) begin
+          string name = $sformatf("%s%0d_%0d", stem, d, order);
+          int first = (order < 2) ? order : 2 + order % 2;
+          int second = (order < 2) ? 1 - order : (order == 2 ? 1 : 0);
+          send(first, 0, name);
+          send(second, order % 2, name, 0, 0, d);
+          wait_sent(2000);
+        end
       end
+      for (int l = 0; l < LANES; l++) send(l, 0, {stem, "All"});
       foreach (element_names[i]) if (i < 8) for (int l = 0; l < LANES; l++) send(l, 0, element_names[i]);
     endtask
 
@@ -1003,6 +1007,7 @@ package nru_bench_pkg;
         end
         send_queue[l] = keep;
         closed_expected[l] = !open[l];
+        if (!open[l] && !presenting[l]) send(l, 0, "Closed");
       end
       while (busy && cycle < deadline) begin
         @(negedge vif.clk);
@@ -1037,6 +1042,8 @@ package nru_bench_pkg;
       // new strings pending, the export held, lane 1 inside a declaration, lane 2 inside a URI
       fresh_strings("PendingName", 24, 120, names);
       export_block = 1;
+      valid_percent[0] = 30;
+      valid_percent[3] = 30;
       foreach (names[i]) send_bytes((i % 2) * 3, 0, names[i]);
       send(1, 0, "Security", 1, 0);
       send(1, 2, "wsse", 1, 0);
@@ -1053,6 +1060,8 @@ package nru_bench_pkg;
       // a RESUME this early is ignored
       reg_write(REG_CONTROL, 32'h2);
 
+      set_traffic(100, 100, 100);
+      export_block = 1;
       send(1, 3, WSSE_URI, 0, 0, 0, tag);
       foreach (uri_beats[i]) send_queue[2].push_back(uri_beats[i]);
       send_queue[2][$].tag = tag + 1;
