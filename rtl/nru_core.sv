@@ -96,6 +96,7 @@ module nru_core
   logic [LANES-1:0]     head_last;
   logic [LANES-1:0]     head_start;
   logic [LANES-1:0]     head_end;
+  logic [32*LANES-1:0]  head_colon;
 
   nru_input_buffer #(
     .LANES(LANES)
@@ -124,6 +125,7 @@ module nru_core
     .head_last       (head_last),
     .head_start      (head_start),
     .head_end        (head_end),
+    .head_colon      (head_colon),
     .empty           (input_empty)
   );
 
@@ -148,7 +150,6 @@ module nru_core
     logic         s1_first;
     logic [1:0]   s1_index;
     logic         s1_too_long;
-    logic [7:0]   s1_string_length;
     logic [55:0]  s3_fingerprint;
     logic [55:0]  s3_prefix_fingerprint;
     logic         s3_has_prefix;
@@ -173,6 +174,7 @@ module nru_core
       .beat_last       (head_last[lane]),
       .beat_start      (head_start[lane]),
       .beat_end        (head_end[lane]),
+      .beat_colon      (head_colon[32*lane +: 32]),
       .s1_valid        (s1_valid[lane]),
       .s1_data         (s1_data),
       .s1_length       (s1_length),
@@ -185,8 +187,7 @@ module nru_core
       .s1_end          (s1_end),
       .s1_first        (s1_first),
       .s1_index        (s1_index),
-      .s1_too_long     (s1_too_long),
-      .s1_string_length(s1_string_length)
+      .s1_too_long     (s1_too_long)
     );
 
     nru_hash_stage u_hash_stage (
@@ -207,7 +208,6 @@ module nru_core
       .s1_first             (s1_first),
       .s1_index             (s1_index),
       .s1_too_long          (s1_too_long),
-      .s1_string_length     (s1_string_length),
       .s2_valid             (s2_valid[lane]),
       .s3_valid             (s3_valid[lane]),
       .s3_fingerprint       (s3_fingerprint),
@@ -293,6 +293,25 @@ module nru_core
       .enable (advance && s5_valid[lane]),
       .d      (s5_payload[lane]),
       .q      (s6_payload[lane])
+    );
+  end
+
+  // Export words of each string, ready before S6
+  logic [4*LANES-1:0] s6_data_words;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_words
+    logic [7:0] length;
+
+    assign length = s5_payload[lane][7:0];
+
+    nru_stage_register #(
+      .WIDTH(4)
+    ) u_s6_data_words (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .enable (advance && s5_valid[lane]),
+      .d      (length[7:4] + 4'(|length[3:0])),
+      .q      (s6_data_words[4*lane +: 4])
     );
   end
 
@@ -437,6 +456,7 @@ module nru_core
     .s6_id          (s6_id),
     .s6_kind        (s6_kind),
     .s6_length      (s6_string_length),
+    .s6_data_words  (s6_data_words),
     .s6_index       (s6_index),
     .s6_fingerprint (s6_fingerprint),
     .s6_way         (s6_way),

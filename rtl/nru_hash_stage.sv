@@ -1,7 +1,10 @@
 // S2 and S3 of one lane: beat digests of the string and of its prefix, then
 // the chain across the beats of a string and the final round. An empty last
 // beat after full beats adds nothing to the chain, because the fingerprint is
-// defined on the string's bytes and not on how the lane cut them.
+// defined on the string's bytes and not on how the lane cut them. Such a beat
+// leaves the fingerprint register as the beat before loaded it, which keeps
+// a select out of the two rounds of S3. For the same reason S2 folds the
+// initial value into the digest of a first beat.
 module nru_hash_stage
   import nru_pkg::*;
 (
@@ -22,7 +25,6 @@ module nru_hash_stage
   input  logic         s1_first,
   input  logic [1:0]   s1_index,
   input  logic         s1_too_long,
-  input  logic [7:0]   s1_string_length,
   output logic         s2_valid,
   output logic         s3_valid,
   output logic [55:0]  s3_fingerprint,
@@ -59,11 +61,11 @@ module nru_hash_stage
     .clk    (clk),
     .scan_en(scan_en),
     .enable (advance && s1_valid),
-    .d      ({hash_digest(s1_data, s1_length),
+    .d      ({hash_digest(s1_data, s1_length) ^ (s1_first ? HASH_IV : 64'd0),
               hash_digest({8'd0, s1_prefix_data}, {1'b0, s1_prefix_length}),
               s1_first, s1_length == 6'd0,
               s1_data, s1_has_prefix, s1_kind, s1_last, s1_start, s1_end, s1_index,
-              s1_too_long, s1_string_length}),
+              s1_too_long, {s1_index, 5'd0} + {2'd0, s1_length}}),
     .q      ({s2_digest, s2_prefix_digest, s2_first, s2_empty_beat,
               s2_data, s2_has_prefix, s2_kind, s2_last, s2_start, s2_end, s2_index,
               s2_too_long, s2_string_length})
@@ -71,13 +73,11 @@ module nru_hash_stage
 
   // S3 chain and final round
   logic [63:0] chain_state;
-  logic [63:0] chain_in;
   logic [63:0] chain_out;
   logic        skip_beat;
 
   assign skip_beat = s2_empty_beat && !s2_first && s2_last;
-  assign chain_in = s2_first ? HASH_IV : chain_state;
-  assign chain_out = skip_beat ? chain_state : hash_chain(chain_in, s2_digest);
+  assign chain_out = hash_chain(s2_first ? 64'd0 : chain_state, s2_digest);
 
   nru_stage_register #(
     .WIDTH(64)
@@ -90,15 +90,25 @@ module nru_hash_stage
   );
 
   nru_stage_register #(
-    .WIDTH(56 + 56 + 256 + 17)
+    .WIDTH(56)
+  ) u_s3_fingerprint (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (advance && s2_valid && !skip_beat),
+    .d      (hash_finish(chain_out)),
+    .q      (s3_fingerprint)
+  );
+
+  nru_stage_register #(
+    .WIDTH(56 + 256 + 17)
   ) u_s3 (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (advance && s2_valid),
-    .d      ({hash_finish(chain_out), hash_finish(hash_chain(HASH_IV, s2_prefix_digest)),
+    .d      ({hash_finish(hash_chain(HASH_IV, s2_prefix_digest)),
               s2_data, s2_has_prefix, s2_kind, s2_last, s2_start, s2_end, s2_index,
               s2_too_long, s2_string_length}),
-    .q      ({s3_fingerprint, s3_prefix_fingerprint, s3_data, s3_has_prefix, s3_kind,
+    .q      ({s3_prefix_fingerprint, s3_data, s3_has_prefix, s3_kind,
               s3_last, s3_start, s3_end, s3_index, s3_too_long, s3_string_length})
   );
 

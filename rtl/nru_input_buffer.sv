@@ -1,8 +1,9 @@
 // S0: the beats accepted in one cycle form a group, and two groups wait here
 // while the front holds. The head group is always in entry 0 so that the
-// splitter reads it straight from the flops. name_ready comes from a register
-// and is only raised when a group will be free in the next cycle whatever
-// the front does.
+// splitter reads it straight from the flops, and the colons of each name
+// within its length are marked as the beat is taken, which shortens S1.
+// name_ready comes from a register and is only raised when a group will be
+// free in the next cycle whatever the front does.
 module nru_input_buffer
   import nru_pkg::*;
 #(
@@ -32,10 +33,11 @@ module nru_input_buffer
   output logic [LANES-1:0]     head_last,
   output logic [LANES-1:0]     head_start,
   output logic [LANES-1:0]     head_end,
+  output logic [32*LANES-1:0]  head_colon,
   output logic                 empty
 );
 
-  localparam int BEAT_BITS = 256 + 6 + 2 + 3;
+  localparam int BEAT_BITS = 256 + 6 + 2 + 3 + 32;
 
   logic [LANES-1:0] entry0_valid;
   logic [LANES-1:0] entry1_valid;
@@ -83,10 +85,24 @@ module nru_input_buffer
     logic [BEAT_BITS-1:0] input_beat;
     logic [BEAT_BITS-1:0] entry0_beat;
     logic [BEAT_BITS-1:0] entry1_beat;
+    logic [31:0]          colon;
+
+    // Colons of an element or attribute name within the length
+    always_comb begin
+      logic [1:0] kind;
+      logic [5:0] length;
+      kind = name_kind[2*lane +: 2];
+      length = name_length[6*lane +: 6];
+      for (int byte_index = 0; byte_index < 32; byte_index++) begin
+        colon[byte_index] = (kind == KIND_ELEMENT || kind == KIND_ATTRIBUTE) &&
+                            6'(byte_index) < length &&
+                            name_data[256*lane + 8*byte_index +: 8] == 8'h3A;
+      end
+    end
 
     assign input_beat = {name_data[256*lane +: 256], name_length[6*lane +: 6],
                          name_kind[2*lane +: 2], name_last[lane], name_start[lane],
-                         name_end[lane]};
+                         name_end[lane], colon};
 
     nru_stage_register #(
       .WIDTH(BEAT_BITS)
@@ -109,7 +125,8 @@ module nru_input_buffer
     );
 
     assign {head_data[256*lane +: 256], head_length[6*lane +: 6], head_kind[2*lane +: 2],
-            head_last[lane], head_start[lane], head_end[lane]} = entry0_beat;
+            head_last[lane], head_start[lane], head_end[lane],
+            head_colon[32*lane +: 32]} = entry0_beat;
   end
 
   assign head_valid = entry0_valid;

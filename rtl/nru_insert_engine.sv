@@ -17,6 +17,7 @@ module nru_insert_engine #(
   input  logic [10*LANES-1:0]  s6_id,
   input  logic [2*LANES-1:0]   s6_kind,
   input  logic [8*LANES-1:0]   s6_length,
+  input  logic [4*LANES-1:0]   s6_data_words,
   input  logic [2*LANES-1:0]   s6_index,
   input  logic [56*LANES-1:0]  s6_fingerprint,
   input  logic [LANES-1:0]     s6_way,
@@ -76,8 +77,7 @@ module nru_insert_engine #(
     reserve_words = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (s6_new[lane]) begin
-        reserve_words = reserve_words + 6'd1 + 6'(s6_length[8*lane + 4 +: 4]) +
-                        6'(|s6_length[8*lane +: 4]);
+        reserve_words = reserve_words + 6'd1 + 6'(s6_data_words[4*lane +: 4]);
       end
     end
   end
@@ -105,12 +105,16 @@ module nru_insert_engine #(
     for (int lane = 0; lane < LANES; lane++) begin
       if (export_lane[lane]) begin
         length = s6_length[8*lane +: 8];
-        word_last = word_index == length[7:4] + 4'(|length[3:0]);
+        word_last = word_index == s6_data_words[4*lane +: 4];
         if (word_index == 4'd0) begin
           word = {106'd0, 2'(lane), length, s6_kind[2*lane +: 2], s6_id[10*lane +: 10]};
         end else begin
           if (beat < s6_index[2*lane +: 2]) begin
-            beat_data = staging[768*lane + 256*beat +: 256];
+            case (beat)
+              2'd0: beat_data = staging[768*lane +: 256];
+              2'd1: beat_data = staging[768*lane + 256 +: 256];
+              default: beat_data = staging[768*lane + 512 +: 256];
+            endcase
           end else begin
             beat_data = s6_data[256*lane +: 256];
           end

@@ -81,7 +81,10 @@ module nru_table
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_macro
       logic [31:0] port0_read_data;
+      // Port 1 of the last copy is idle when LANES is odd
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [31:0] port1_read_data;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [31:0] write_half;
 
       assign write_half = macro < 2 ? write_way0[32*(macro % 2) +: 32] : write_way1[32*(macro % 2) +: 32];
