@@ -51,6 +51,13 @@ set name_outputs [get_ports {name_ready[*]}]
 set result_outputs [get_ports {result_valid[*] result_data[*]}]
 set export_outputs [get_ports {export_valid export_data[*] export_header export_last}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+# The ring domain's registers form the last scan chain; the others are on the core clock.
+set core_scan_inputs [get_ports {scan_in[*]}]
+set core_scan_outputs [get_ports {scan_out[*]}]
+set ring_scan_inputs [get_ports {scan_in[31]}]
+set ring_scan_outputs [get_ports {scan_out[31]}]
+set core_scan_inputs [lsearch -all -inline -not -exact $core_scan_inputs [lindex $ring_scan_inputs 0]]
+set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs [lindex $ring_scan_outputs 0]]
 
 if {!$test_mode_on} {
     # Name lanes, west edge
@@ -82,8 +89,14 @@ if {!$test_mode_on} {
     set_max_delay 9.259 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 
-    # Scan ports
-    # The scan chains only shift with scan_en high, so their ports are timed in the shift and capture modes alone.
+    # Scan ports, at the tester's budget
+    foreach {clock_words inputs outputs} [list $core_clock $core_scan_inputs $core_scan_outputs $ring_clock $ring_scan_inputs $ring_scan_outputs] {
+        set_input_delay {*}$clock_words -max 16.0 $inputs
+        set_input_delay {*}$clock_words -min 0.0 $inputs
+        set_output_delay {*}$clock_words -max 16.0 $outputs
+        set_output_delay {*}$clock_words -min 0.0 $outputs
+    }
+    # The chains only shift with scan_en high, so their ports are timed in the shift and capture modes alone.
     set_false_path -from [get_ports {scan_in[*]}]
     set_false_path -to [get_ports {scan_out[*]}]
 } else {
@@ -101,14 +114,12 @@ if {!$test_mode_on} {
     set_output_delay {*}$ring_clock -max 16.0 $ring_outputs
     set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
-    # Scan ports, one chain per clock
-    set scan_inputs [get_ports {scan_in[*]}]
-    set scan_outputs [get_ports {scan_out[*]}]
-    foreach clock_words [list $core_clock $ring_clock] {
-        set_input_delay {*}$clock_words -max 16.0 -add_delay $scan_inputs
-        set_input_delay {*}$clock_words -min 0.0 -add_delay $scan_inputs
-        set_output_delay {*}$clock_words -max 16.0 -add_delay $scan_outputs
-        set_output_delay {*}$clock_words -min 0.0 -add_delay $scan_outputs
+    # Scan ports, each on the clock of its chain
+    foreach {clock_words inputs outputs} [list $core_clock $core_scan_inputs $core_scan_outputs $ring_clock $ring_scan_inputs $ring_scan_outputs] {
+        set_input_delay {*}$clock_words -max 16.0 $inputs
+        set_input_delay {*}$clock_words -min 0.0 $inputs
+        set_output_delay {*}$clock_words -max 16.0 $outputs
+        set_output_delay {*}$clock_words -min 0.0 $outputs
     }
 }
 
