@@ -76,9 +76,13 @@ while {$left > 0} {
 }
 if {$left < 0} { error "$total registers need more than $scan_chains chains of $scan_chain_limit" }
 
-# Strips from north to south, each snaking east and west
+# Strips from north to south, each snaking east and west. The largest domain (the core clock) takes the
+# first chains, so that the ring clock's chain is the last one, as the constraints expect.
 set chains {}
-dict for {domain members} $domains {
+set order [lsort -decreasing -integer -index 1 [lmap {domain members} $domains { list $domain [llength $members] }]]
+foreach entry $order {
+    set domain [lindex $entry 0]
+    set members [dict get $domains $domain]
     set count [dict get $counts $domain]
     set sorted [lsort -integer -decreasing -index 1 [lmap inst $members { list $inst {*}[lrange [centre $inst] 1 1] [lindex [centre $inst] 0] }]]
     set size [expr {int(ceil(double([llength $sorted]) / $count))}]

@@ -292,6 +292,8 @@ foreach bterm [$block getBTerms] {
     if {[string match $sync_first_stage $last]} { lappend chain_faults "chain $index ends on $last" }
     set roots [lsort -unique $clocks]
     if {[llength $roots] != 1 || $roots eq "unknown"} { lappend chain_faults "chain $index on clocks $roots" }
+    # The constraints time the last chain on the ring clock and the others on the core clock.
+    if {($roots eq "ring_clk") != ($index == $scan_chains - 1)} { lappend chain_faults "chain $index on $roots" }
 }
 set unchained 0
 foreach inst [$block getInsts] {

@@ -58,21 +58,22 @@ def colour(value):
     value = min(value, 1.2) / 1.2
     return (int(255 * min(1, 2 * value)), int(255 * min(1, 2 * (1 - value))), 40)
 
+scale = 5
 pixels = []
 for row in reversed(range(rows)):
-    line = b"\x00"
+    line = b""
     for column in range(columns):
         x, y = (column + 0.5) * tile, (row + 0.5) * tile
         red, green, blue = colour(ratio[row][column])
         if any(inside(x, y, box) for box in macros):
             red, green, blue = red // 2 + 60, green // 2 + 60, blue // 2 + 90
-        line += bytes((red, green, blue))
-    pixels.append(line)
+        line += bytes((red, green, blue)) * scale
+    pixels += [b"\x00" + line] * scale
 
 def chunk(kind, data):
     return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
-png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", columns, rows, 8, 2, 0, 0, 0))
+png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", columns * scale, rows * scale, 8, 2, 0, 0, 0))
 png += chunk(b"IDAT", zlib.compress(b"".join(pixels), 9)) + chunk(b"IEND", b"")
 (out / "congestion.png").write_bytes(png)
 
