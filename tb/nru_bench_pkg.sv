@@ -244,9 +244,10 @@ package nru_bench_pkg;
           if (vif.result_valid[l] === 1'b1) begin
             if (pending[l].size() > 0 && !pending[l][0].seen) begin
               pending[l][0].seen = 1;
+              // result_valid rose at the edge before this sample
               if (latency_on && pending[l][0].accepted >= latency_from &&
-                  cycle - pending[l][0].accepted > latency_max)
-                latency_max = int'(cycle - pending[l][0].accepted);
+                  cycle - 1 - pending[l][0].accepted > latency_max)
+                latency_max = int'(cycle - 1 - pending[l][0].accepted);
             end
             if (vif.result_ready[l] === 1'b1) begin
               take_result(l, lane_result(l));
