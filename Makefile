@@ -25,8 +25,8 @@ export NRU_VIEWS := $(VIEWS)
 export NRU_BUILD := $(LAYOUT)
 export NRU_NETLIST := $(NETLIST)
 
-STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail
-STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10
+STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail cts
+STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11
 
 .PHONY: all views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES)
 all: layout reports check-layout
@@ -69,6 +69,8 @@ reports: detail
 	   python3 scripts/placement_maps.py $(LAYOUT)/reports/nets.txt $(LAYOUT)/reports && \
 	   NRU_DEF=$(LAYOUT)/10_detail.def NRU_IMAGE=$(LAYOUT)/reports/layout.png $(VIEW_RUN) flow/image.tcl" \
 	  flow/report.tcl flow/image.tcl scripts/placement_maps.py $(SETTINGS) $(LAYOUT)/10_detail.stamp
+	@for stamp in $$(ls $(LAYOUT)/*_*.stamp | sort -V); do printf '%-16s %s\n' $$(basename $$stamp .stamp) "$$(sed -n 2p $$stamp)"; done > $(LAYOUT)/reports/stages.txt
+	@grep -h '^stage' $$(ls $(LAYOUT)/*_*.out | sort -V) >> $(LAYOUT)/reports/stages.txt
 
 # Floorplan and scan targets on the placed layout
 check-layout: detail

@@ -86,6 +86,10 @@ set place_seed 7
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
 # Repair
 set setup_margin 0.0
 set hold_margin 0.05
