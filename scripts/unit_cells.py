@@ -24,7 +24,7 @@ top = sys.argv[2] if len(sys.argv) > 2 else "nru"
 depth_limit = int(sys.argv[3]) if len(sys.argv) > 3 else 3
 
 def family(module):
-    return re.sub(r"(__[0-9a-f]{8}|\$v?\d+)$", "", module)
+    return re.sub(r"(__[0-9a-f]{8}|\$v?\d+)+$", "", module)
 
 def total(count):
     return count["register"] + count["logic"]
