@@ -33,16 +33,16 @@ def total(count):
 print(f"{'unit':56} {'module':22} {'cells':>8} {'registers':>10}")
 by_module = defaultdict(lambda: [0, 0, 0])
 
-def show(module, path, depth):
+def show(module, depth):
     own = defaultdict(int)
     for cell, instance in modules[module]:
         if cell in modules:
-            name = instance.strip().lstrip("\\")
             count = leaves(cell)
             by_module[family(cell)][0] += 1
             if depth < depth_limit:
+                name = instance.strip().lstrip("\\")
                 print(f"{'  ' * depth + name:56} {family(cell):22} {total(count):8d} {count['register']:10d}")
-                show(cell, f"{path}.{name}", depth + 1)
+            show(cell, depth + 1)
         elif cell not in ("input", "output", "wire", "inout", "assign"):
             own["register" if re.search(r"__s?e?df|__dl", cell) else "logic"] += 1
     nested = any(cell in modules for cell, _ in modules[module])
@@ -53,7 +53,7 @@ def show(module, path, depth):
 
 whole = leaves(top)
 print(f"{top:56} {top:22} {total(whole):8d} {whole['register']:10d}")
-show(top, top, 1)
+show(top, 1)
 print()
 print(f"{'module':24} {'instances':>9} {'own cells':>10} {'registers':>10}")
 for module, (instances, cells, registers) in sorted(by_module.items(), key=lambda item: -item[1][1]):
