@@ -29,4 +29,21 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# Feed points for the drop analysis: both ends of every met5 strap, where the chip's straps continue it
+set sources [open $build_dir/power_sources.toml w]
+puts $sources "\[power.sources\]"
+foreach net_name [list $power_net $ground_net] {
+    set points {}
+    foreach wire [[[block] findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend points [format {["met5", %.3f, %.3f]} [to_um [expr {[$box xMin] + [to_dbu 1.0]}]] [to_um $y]]
+            lappend points [format {["met5", %.3f, %.3f]} [to_um [expr {[$box xMax] - [to_dbu 1.0]}]] [to_um $y]]
+        }
+    }
+    puts $sources "$net_name = \[[join $points {, }]\]"
+}
+close $sources
+
 save_stage 5_grid
