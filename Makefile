@@ -64,7 +64,7 @@ layout: detail
 
 # Placement reports: picture, congestion map and channel wires
 reports: detail
-	@$(RUN) $(LAYOUT)/reports.stamp $(LAYOUT)/reports.out $(LAYOUT)/reports/channels.txt \
+	@$(RUN) $(LAYOUT)/reports.stamp $(LAYOUT)/reports.out $(LAYOUT)/reports/channels_routed.txt \
 	  "$(PNR_RUN) -log $(LAYOUT)/reports.log flow/report.tcl && \
 	   python3 scripts/placement_maps.py $(LAYOUT)/reports/nets.txt $(LAYOUT)/reports && \
 	   NRU_DEF=$(LAYOUT)/10_detail.def NRU_IMAGE=$(LAYOUT)/reports/layout.png $(VIEW_RUN) flow/image.tcl" \
