@@ -49,7 +49,7 @@ close $out
 
 # Global route, for the congestion and the wires through each channel; the database is not saved.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -allow_congestion
+global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -allow_congestion -verbose
 
 # Channels between macro rows: route guides on met1 and met3 that cross the middle of each macro column
 set boxes [lmap inst [sram_instances] { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
