@@ -151,11 +151,11 @@ module nru_allocator
   logic [2*LANES-1:0]  allocate_status;
   logic [10*LANES-1:0] new_id;
   logic [2:0]          new_count;
-  logic [LANES:0]      id_room;
+  logic [LANES-1:0]    id_room;
 
   // Room for the k-th new identifier of the group, from the counter alone
   always_comb begin
-    for (int count = 0; count <= LANES; count++) begin
+    for (int count = 0; count < LANES; count++) begin
       id_room[count] = next_id + 11'(count) < 11'(IDS);
     end
   end
@@ -189,7 +189,7 @@ module nru_allocator
         2'd1: available = free0 && free1;
         default: available = 1'b0;
       endcase
-      room = id_room[new_count];
+      room = id_room[new_count[$clog2(LANES)-1:0]];
       allocate_new[lane] = s5_lookup[lane] && !direct_hit && !lower_equal && available && room;
       allocate_way[lane] = taken != 2'd0 || !free0;
       new_id[10*lane +: 10] = next_id[9:0] + 10'(new_count);

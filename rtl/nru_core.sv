@@ -139,7 +139,7 @@ module nru_core
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_front
     logic [255:0] s1_data;
-    logic [5:0]   s1_length;
+    logic [5:0]   s1_beat_length;
     logic [247:0] s1_prefix_data;
     logic [4:0]   s1_prefix_length;
     logic         s1_has_prefix;
@@ -177,7 +177,7 @@ module nru_core
       .beat_colon      (head_colon[32*lane +: 32]),
       .s1_valid        (s1_valid[lane]),
       .s1_data         (s1_data),
-      .s1_length       (s1_length),
+      .s1_beat_length  (s1_beat_length),
       .s1_prefix_data  (s1_prefix_data),
       .s1_prefix_length(s1_prefix_length),
       .s1_has_prefix   (s1_has_prefix),
@@ -197,7 +197,7 @@ module nru_core
       .advance              (advance),
       .s1_valid             (s1_valid[lane]),
       .s1_data              (s1_data),
-      .s1_length            (s1_length),
+      .s1_beat_length       (s1_beat_length),
       .s1_prefix_data       (s1_prefix_data),
       .s1_prefix_length     (s1_prefix_length),
       .s1_has_prefix        (s1_has_prefix),
@@ -296,13 +296,17 @@ module nru_core
     );
   end
 
-  // Export words of each string, ready before S6
-  logic [4*LANES-1:0] s6_data_words;
+  // Export words of each string and of every subset of lanes, ready before S6
+  logic [4*LANES-1:0]          s6_data_words;
+  logic [4*LANES-1:0]          s5_data_words;
+  logic [6*(1<<LANES)-1:0]     s5_subset_words;
+  logic [6*(1<<LANES)-1:0]     s6_subset_words;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_words
     logic [7:0] length;
 
     assign length = s5_payload[lane][7:0];
+    assign s5_data_words[4*lane +: 4] = length[7:4] + 4'(|length[3:0]);
 
     nru_stage_register #(
       .WIDTH(4)
@@ -310,10 +314,32 @@ module nru_core
       .clk    (clk),
       .scan_en(scan_en),
       .enable (advance && s5_valid[lane]),
-      .d      (length[7:4] + 4'(|length[3:0])),
+      .d      (s5_data_words[4*lane +: 4]),
       .q      (s6_data_words[4*lane +: 4])
     );
   end
+
+  always_comb begin
+    for (int subset = 0; subset < (1 << LANES); subset++) begin
+      s5_subset_words[6*subset +: 6] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (subset[lane]) begin
+          s5_subset_words[6*subset +: 6] = s5_subset_words[6*subset +: 6] + 6'd1 +
+                                           6'(s5_data_words[4*lane +: 4]);
+        end
+      end
+    end
+  end
+
+  nru_stage_register #(
+    .WIDTH(6 * (1 << LANES))
+  ) u_s6_subset_words (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (advance),
+    .d      (s5_subset_words),
+    .q      (s6_subset_words)
+  );
 
   assign front_empty = input_empty && s1_valid == '0 && s2_valid == '0 && s3_valid == '0 &&
                        s4_valid == '0 && capture_valid == '0 && s5_valid == '0 &&
@@ -457,6 +483,7 @@ module nru_core
     .s6_kind        (s6_kind),
     .s6_length      (s6_string_length),
     .s6_data_words  (s6_data_words),
+    .s6_subset_words(s6_subset_words),
     .s6_index       (s6_index),
     .s6_fingerprint (s6_fingerprint),
     .s6_way         (s6_way),
@@ -475,7 +502,9 @@ module nru_core
     .busy           (insert_busy)
   );
 
-  nru_export_buffer u_export_buffer (
+  nru_export_buffer #(
+    .LANES(LANES)
+  ) u_export_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

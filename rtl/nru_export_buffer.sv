@@ -1,9 +1,15 @@
 // Export buffer: 512 words of 128 bits over four macros, written on port 0
 // and read on port 1. Room is reserved for a whole group before its first
-// word is written. The reader keeps a three-word queue at the port, so it
+// word is written. A group is granted at once while the buffer has room for
+// the largest group; closer to full, the exact compare is registered and the
+// grant comes one cycle later. The free count takes a grant one cycle late,
+// which is safe because the next group asks two cycles after it at the
+// earliest. The reader keeps a three-word queue at the port, so it
 // can read one word a cycle without looking at export_ready, and it tells
 // headers from data by parsing each header's length as the word arrives.
-module nru_export_buffer (
+module nru_export_buffer #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -29,21 +35,37 @@ module nru_export_buffer (
 
   logic [9:0]  write_pointer;
   logic [9:0]  read_pointer;
-  logic [9:0]  used_words;
+  logic [9:0]  free_words;
   logic        read_issue;
   logic        read_arriving;
   logic [127:0] read_data;
 
   // Reservation, freed as words are read out of the macros
-  assign reserve_granted = 11'(used_words) + 11'(reserve_words) <= 11'(DEPTH);
+  localparam int LARGEST_GROUP = LANES * (1 + 128 / 16);
+
+  logic       request_before;
+  logic       fits_before;
+  logic       reserved;
+  logic [5:0] reserved_words;
+
+  assign reserve_granted = free_words >= 10'(LARGEST_GROUP) || (request_before && fits_before);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_words <= '0;
+      free_words <= 10'(DEPTH);
+      request_before <= 1'b0;
+      fits_before <= 1'b0;
+      reserved <= 1'b0;
     end else begin
-      used_words <= used_words + ((reserve_request && reserve_granted) ? 10'(reserve_words) : 10'd0)
-                    - 10'(read_issue);
+      free_words <= free_words - (reserved ? 10'(reserved_words) : 10'd0) + 10'(read_issue);
+      request_before <= reserve_request && !reserve_granted;
+      fits_before <= 10'(reserve_words) <= free_words - (reserved ? 10'(reserved_words) : 10'd0);
+      reserved <= reserve_request && reserve_granted;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    reserved_words <= reserve_words;
   end
 
   // Writer
@@ -180,7 +202,7 @@ module nru_export_buffer (
   assign export_header = queue_word[0][129];
   assign export_last = queue_word[0][128];
   assign export_data = queue_word[0][127:0];
-  assign empty = used_words == '0 && !read_arriving && !queue_valid[0];
+  assign empty = free_words == 10'(DEPTH) && !read_arriving && !queue_valid[0];
 
   // Invariants
   logic [9:0] written_unread;
@@ -189,7 +211,7 @@ module nru_export_buffer (
 
   export_never_overflows: assert property (
     @(posedge clk) disable iff (!rst_n)
-    used_words <= 10'(DEPTH) && written_unread <= 10'(DEPTH) && written_unread <= used_words
+    free_words <= 10'(DEPTH) && written_unread <= 10'(DEPTH) - free_words
   );
 
 endmodule

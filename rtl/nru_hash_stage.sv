@@ -14,7 +14,7 @@ module nru_hash_stage
   input  logic         advance,
   input  logic         s1_valid,
   input  logic [255:0] s1_data,
-  input  logic [5:0]   s1_length,
+  input  logic [5:0]   s1_beat_length,
   input  logic [247:0] s1_prefix_data,
   input  logic [4:0]   s1_prefix_length,
   input  logic         s1_has_prefix,
@@ -39,6 +39,12 @@ module nru_hash_stage
   output logic         s3_too_long,
   output logic [7:0]   s3_string_length
 );
+
+  // Local name length
+  logic [5:0] s1_length;
+
+  assign s1_length = s1_has_prefix ? s1_beat_length - {1'b0, s1_prefix_length} - 6'd1
+                                   : s1_beat_length;
 
   // S2 digests
   logic [63:0]  s2_digest;

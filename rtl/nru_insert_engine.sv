@@ -18,6 +18,7 @@ module nru_insert_engine #(
   input  logic [2*LANES-1:0]   s6_kind,
   input  logic [8*LANES-1:0]   s6_length,
   input  logic [4*LANES-1:0]   s6_data_words,
+  input  logic [6*(1<<LANES)-1:0] s6_subset_words,
   input  logic [2*LANES-1:0]   s6_index,
   input  logic [56*LANES-1:0]  s6_fingerprint,
   input  logic [LANES-1:0]     s6_way,
@@ -73,14 +74,8 @@ module nru_insert_engine #(
   logic [LANES-1:0] export_lane;
   logic             word_go;
 
-  always_comb begin
-    reserve_words = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (s6_new[lane]) begin
-        reserve_words = reserve_words + 6'd1 + 6'(s6_data_words[4*lane +: 4]);
-      end
-    end
-  end
+  // The words of every subset of the group's lanes were summed before S6
+  assign reserve_words = s6_subset_words[6*s6_new +: 6];
 
   assign export_pending = s6_new & ~export_done;
   assign export_lane = export_pending & ~(export_pending - 1'b1);

@@ -1,7 +1,8 @@
 // S1 of one lane: takes the beat's length as the block defines it, splits an
 // element or attribute name at its first colon (the input buffer has marked
 // the colons), and moves the local name to byte 0 with every byte past its
-// end zero. The shift is split into a step by whole groups of eight bytes
+// end zero. The lengths of the local name and of the string are left to
+// S2. The shift is split into a step by whole groups of eight bytes
 // and a step within eight, each chosen by a one-hot select, because a binary
 // position would come too late for a five-level shifter. The group step goes
 // first since its select is ready first. It also follows the lane's
@@ -24,7 +25,7 @@ module nru_splitter
   input  logic [31:0]  beat_colon,
   output logic         s1_valid,
   output logic [255:0] s1_data,
-  output logic [5:0]   s1_length,
+  output logic [5:0]   s1_beat_length,
   output logic [247:0] s1_prefix_data,
   output logic [4:0]   s1_prefix_length,
   output logic         s1_has_prefix,
@@ -91,7 +92,6 @@ module nru_splitter
   logic [255:0] coarse_shifted;
   logic [247:0] local_name;
   logic [255:0] local_data;
-  logic [5:0]   local_length;
 
   always_comb begin
     for (int position_byte = 0; position_byte < 32; position_byte++) begin
@@ -118,7 +118,6 @@ module nru_splitter
   end
 
   assign local_data = has_colon ? {8'd0, local_name} : masked;
-  assign local_length = has_colon ? length - 6'(position) - 6'd1 : length;
 
   // Prefix: the bytes before the colon
   logic [247:0] prefix_data;
@@ -169,9 +168,9 @@ module nru_splitter
     .clk    (clk),
     .scan_en(scan_en),
     .enable (advance && beat_valid),
-    .d      ({local_data, local_length, prefix_data, has_colon ? position : 5'd0, has_colon,
+    .d      ({local_data, length, prefix_data, has_colon ? position : 5'd0, has_colon,
               beat_kind, last, start_mark, end_mark, first, index[1:0], index[2]}),
-    .q      ({s1_data, s1_length, s1_prefix_data, s1_prefix_length, s1_has_prefix,
+    .q      ({s1_data, s1_beat_length, s1_prefix_data, s1_prefix_length, s1_has_prefix,
               s1_kind, s1_last, s1_start, s1_end, s1_first, s1_index, s1_too_long})
   );
 
