@@ -1,6 +1,6 @@
 // Dalaman-NRU top level: core, register file and ring node with their crossings
 module nru #(
-  parameter int         LANES = 4,
+  parameter int         LANES = 3,
   parameter logic [7:0] RING_NODE = 8'h4E
 ) (
   input  logic                 clk,
