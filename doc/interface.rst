@@ -132,8 +132,11 @@ its sixth byte) is dropped. A frame of fewer than six bytes makes no request.
 A request takes about five ``ring_clk`` cycles, so frames sent back to back
 are normally taken.
 
-Registers are 32 bits wide and live in the core domain. Unused indices and
-lanes beyond ``LANES`` read 0 and ignore writes. Reads have no side effect.
+Registers are 32 bits wide and live in the core domain. Unused indices,
+unused bits and lanes beyond ``LANES`` read 0 and ignore writes. Reads have no
+side effect, and registers can be accessed during the sweep. After a write,
+bytes 2 to 5 of the next response still hold the data of the last read.
+STRINGS counts every string, too-long URIs included.
 
 =====  ================  ====  ================================================
 index  register          kind  content

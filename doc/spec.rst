@@ -1,7 +1,7 @@
 Dalaman-NRU specification
 =========================
 
-Dalaman-NRU interns XML names for four parse engines and resolves their
+Dalaman-NRU interns XML names for the parse engines and resolves their
 namespace prefixes. Each engine sends one name beat per cycle on its own lane.
 The block folds every string into a 56-bit fingerprint, maps the fingerprint to
 a dense 10-bit identifier through a shared symbol table, resolves the prefix
@@ -10,7 +10,9 @@ strings are queued with their bytes for the host on a 128-bit export port, so
 the host keeps the strings and the block keeps only fingerprints.
 
 The block is one flat level in sky130 (sky130hd cells) at 108 MHz, with twelve
-512x32 SRAMs. The number of lanes is the parameter ``LANES`` (2 to 4, 4 built).
+512x32 SRAMs. The number of lanes is the parameter ``LANES`` (2 to 4). It is
+built with three lanes, the count that comes nearest the planned 80,000 cells
+(``runs/r01_first_synthesis.rst``).
 Ports, registers and every field are in :doc:`interface`. The floorplan, clocks
 and power grid are in :doc:`floorplan`, and what the chip must provide is in
 :doc:`integration`.
@@ -31,7 +33,10 @@ length as 32), and the last carries 0 to 32. A URI of more than four beats
 (over 128 bytes) is too long. It is consumed up to its last beat and gets one
 result with the status "too long", and it is neither interned nor exported.
 All beats of a string carry the same kind, and the block uses the kind of the
-last beat.
+last beat. An engine sends every string in the fewest beats. A URI whose last
+beat is empty after full beats is hashed over its beats as sent, so its
+fingerprint differs from that of the same bytes sent in fewer beats, and a
+fifth beat makes it too long even when it is empty.
 
 A declaration is a prefix string followed directly by its URI string on the
 same lane. An empty prefix declares the default namespace. A URI that does not
@@ -50,7 +55,9 @@ Splitting names
 For element and attribute names the block searches the beat for the first
 colon (0x3A) within the length. With a colon at byte ``p`` the prefix is bytes
 0 to ``p``-1 and the local name is bytes ``p``\+1 to the end. Without a colon the
-name has no prefix. Prefix and URI strings are never split. The string that is
+name has no prefix. A colon at byte 0 gives an empty prefix, which resolves
+as the default namespace for elements and attributes alike. Prefix and URI
+strings are never split. The string that is
 interned, reported and exported for an element or attribute is its local name.
 The prefix is only hashed, to look it up in the binding stack.
 
@@ -329,7 +336,8 @@ Reads and inserts on the table
 The table is kept in two copies of four macros. One set is a 128-bit row over
 the four macros of a copy: macro 0 holds way 0 bits 31:0, macro 1 way 0 bits
 63:32, macro 2 way 1 bits 31:0 and macro 3 way 1 bits 63:32. Copy A serves
-lanes 0 and 1 on ports 0 and 1 of its macros, and copy B lanes 2 and 3. An
+lanes 0 and 1 on ports 0 and 1 of its macros, and copy B lanes 2 and 3 (with
+three lanes, port 1 of copy B is idle). An
 insert writes one way of one set in both copies in one cycle on port 0.
 
 A read is issued at every clock edge for the group that is in S4 during the
