@@ -99,4 +99,5 @@ foreach gap $gaps {
 close $out
 
 # Worst paths of the placed layout, by path group
+estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $build_dir/reports/placed_paths.rpt
