@@ -1,7 +1,7 @@
 // Core of the name resolver: the front S0 to S6 shared by the lanes, with the
 // table, allocator, insert engine and export buffer, and one back S7 to S10
 // per lane. The front moves all lanes together and holds only while a group
-// in S6 writes its new strings; the backs never hold.
+// in S6 waits for export room or writes its new strings; the backs never hold.
 module nru_core
   import nru_pkg::*;
 #(
