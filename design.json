@@ -84,7 +84,6 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/nru.sdc",
       "constraints/func.sdc"
     ]
   },
