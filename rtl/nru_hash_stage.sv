@@ -1,10 +1,7 @@
 // S2 and S3 of one lane: beat digests of the string and of its prefix, then
-// the chain across the beats of a string and the final round. An empty last
-// beat after full beats adds nothing to the chain, because the fingerprint is
-// defined on the string's bytes and not on how the lane cut them. Such a beat
-// leaves the fingerprint register as the beat before loaded it, which keeps
-// a select out of the two rounds of S3. For the same reason S2 folds the
-// initial value into the digest of a first beat.
+// the chain across the beats of a string and the final round. S2 folds the
+// initial value into the digest of a first beat, which keeps a select out of
+// the two rounds of S3.
 module nru_hash_stage
   import nru_pkg::*;
 (
@@ -50,7 +47,6 @@ module nru_hash_stage
   logic [63:0]  s2_digest;
   logic [63:0]  s2_prefix_digest;
   logic         s2_first;
-  logic         s2_empty_beat;
   logic [255:0] s2_data;
   logic         s2_has_prefix;
   logic [1:0]   s2_kind;
@@ -62,17 +58,17 @@ module nru_hash_stage
   logic [7:0]   s2_string_length;
 
   nru_stage_register #(
-    .WIDTH(64 + 64 + 2 + 256 + 17)
+    .WIDTH(64 + 64 + 1 + 256 + 17)
   ) u_s2 (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (advance && s1_valid),
     .d      ({hash_digest(s1_data, s1_length) ^ (s1_first ? HASH_IV : 64'd0),
               hash_digest({8'd0, s1_prefix_data}, {1'b0, s1_prefix_length}),
-              s1_first, s1_length == 6'd0,
+              s1_first,
               s1_data, s1_has_prefix, s1_kind, s1_last, s1_start, s1_end, s1_index,
               s1_too_long, {s1_index, 5'd0} + {2'd0, s1_length}}),
-    .q      ({s2_digest, s2_prefix_digest, s2_first, s2_empty_beat,
+    .q      ({s2_digest, s2_prefix_digest, s2_first,
               s2_data, s2_has_prefix, s2_kind, s2_last, s2_start, s2_end, s2_index,
               s2_too_long, s2_string_length})
   );
@@ -80,9 +76,7 @@ module nru_hash_stage
   // S3 chain and final round
   logic [63:0] chain_state;
   logic [63:0] chain_out;
-  logic        skip_beat;
 
-  assign skip_beat = s2_empty_beat && !s2_first && s2_last;
   assign chain_out = hash_chain(s2_first ? 64'd0 : chain_state, s2_digest);
 
   nru_stage_register #(
@@ -96,25 +90,15 @@ module nru_hash_stage
   );
 
   nru_stage_register #(
-    .WIDTH(56)
-  ) u_s3_fingerprint (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .enable (advance && s2_valid && !skip_beat),
-    .d      (hash_finish(chain_out)),
-    .q      (s3_fingerprint)
-  );
-
-  nru_stage_register #(
-    .WIDTH(56 + 256 + 17)
+    .WIDTH(56 + 56 + 256 + 17)
   ) u_s3 (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (advance && s2_valid),
-    .d      ({hash_finish(hash_chain(HASH_IV, s2_prefix_digest)),
+    .d      ({hash_finish(chain_out), hash_finish(hash_chain(HASH_IV, s2_prefix_digest)),
               s2_data, s2_has_prefix, s2_kind, s2_last, s2_start, s2_end, s2_index,
               s2_too_long, s2_string_length}),
-    .q      ({s3_prefix_fingerprint, s3_data, s3_has_prefix, s3_kind,
+    .q      ({s3_fingerprint, s3_prefix_fingerprint, s3_data, s3_has_prefix, s3_kind,
               s3_last, s3_start, s3_end, s3_index, s3_too_long, s3_string_length})
   );
 
