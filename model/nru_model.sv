@@ -98,10 +98,12 @@ package nru_model_pkg;
     return state;
   endfunction
 
-  function automatic bit [55:0] fingerprint(byte_queue_t text);
+  // A URI sent with an empty last beat after full beats is hashed over the beats as sent
+  function automatic bit [55:0] fingerprint(byte_queue_t text, int beats = 0);
     /* verilator no_inline_task */
-    int beats = (text.size() == 0) ? 1 : (text.size() + 31) / 32;
-    bit [63:0] state = fp_round(chain_state(text, beats) ^ 64'hBE5466CF34E90C6C);
+    bit [63:0] state;
+    if (beats == 0) beats = (text.size() == 0) ? 1 : (text.size() + 31) / 32;
+    state = fp_round(chain_state(text, beats) ^ 64'hBE5466CF34E90C6C);
     return state[55:0];
   endfunction
 
@@ -252,9 +254,8 @@ package nru_model_pkg;
     endfunction
 
     // Table lookup and allocation in processing order
-    function int intern(int lane, int kind, byte_queue_t text, output int id);
+    function int intern(int lane, int kind, byte_queue_t text, bit [55:0] fp, output int id);
       /* verilator no_inline_task */
-      bit [55:0] fp = fingerprint(text);
       if (id_of.exists(fp)) begin
         id = id_of[fp];
         return KNOWN;
@@ -375,7 +376,7 @@ package nru_model_pkg;
         status = TOO_LONG;
         id = 0;
       end else begin
-        status = intern(lane, kind, text, id);
+        status = intern(lane, kind, text, fingerprint(text, (kind == 3) ? beats : 0), id);
       end
 
       if (start) open_scope(lane);
