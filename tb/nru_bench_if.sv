@@ -1,5 +1,5 @@
 // Signals of nru that the testbench drives and watches
-interface nru_bench_if #(parameter int LANES = 4);
+interface nru_bench_if #(parameter int LANES = nru_stimulus_pkg::LANES);
   logic                 clk = 0;
   logic                 rst_n = 0;
   logic [LANES-1:0]     name_valid = '0;

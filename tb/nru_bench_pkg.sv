@@ -5,7 +5,6 @@ package nru_bench_pkg;
   import nru_model_pkg::*;
   import nru_stimulus_pkg::*;
 
-  localparam int LANES = 4;
   localparam bit [7:0] RING_NODE = 8'h4E;
   localparam bit [31:0] ID_VALUE = 32'h4E525501;
 
@@ -17,6 +16,11 @@ package nru_bench_pkg;
   localparam int REG_STRINGS = 'h08;
   localparam int REG_INSERTS = 'h0C;
   localparam int REG_ERRORS  = 'h10;
+  localparam int REG_LANES   = 4;
+
+  // Per-lane queues are held in arrays of a power-of-two size. Verilator loses the queue
+  // contents on push and pop through a bounds-checked index, as three lanes need.
+  localparam int LANE_SLOTS = 1 << $clog2(LANES);
 
   localparam int SWEEP_CYCLES = 512;
   localparam int RING_GAP = 14;
@@ -53,7 +57,7 @@ package nru_bench_pkg;
 
     // Core side: lane drivers, result and export consumers, checks
 
-    beat_t  send_queue [LANES][$];
+    beat_t  send_queue [LANE_SLOTS][$];
     beat_t  current_beat [LANES];
     bit     presenting [LANES];
     int     gap_left [LANES];
@@ -65,7 +69,7 @@ package nru_bench_pkg;
     bit     next_result_ready [LANES];
     bit     next_export_ready = 0;
 
-    byte_queue_t assembly [LANES];
+    byte_queue_t assembly [LANE_SLOTS];
     int          assembly_beats [LANES];
     bit          assembly_start [LANES];
     bit          assembly_stop [LANES];
@@ -76,7 +80,7 @@ package nru_bench_pkg;
       bit     seen;
     } pending_t;
 
-    pending_t     pending [LANES][$];
+    pending_t     pending [LANE_SLOTS][$];
     bit [27:0]    captured [int];
     int           identifier_of [string];
     bit           closed_expected [LANES];
@@ -201,8 +205,9 @@ package nru_bench_pkg;
       bit progress = 0;
       cycle++;
 
-      if (xcheck_on && $isunknown({vif.name_ready, vif.result_valid, vif.export_valid, vif.export_header,
-                                   vif.export_last, vif.ring_out_frame}))
+      // The export word's flags need only be known once the core is out of reset
+      if (xcheck_on && ($isunknown({vif.name_ready, vif.result_valid, vif.export_valid, vif.ring_out_frame}) ||
+                        (vif.rst_n === 1'b1 && $isunknown({vif.export_header, vif.export_last}))))
         fail($sformatf("unknown control output: ready %b result_valid %b export_valid %b header %b last %b ring_frame %b",
                        vif.name_ready, vif.result_valid, vif.export_valid, vif.export_header, vif.export_last, vif.ring_out_frame));
 
@@ -616,6 +621,23 @@ package nru_bench_pkg;
       append(send_queue[lane], string_beats(kind, text, start, stop, gap, tag, source, 0));
     endfunction
 
+    // A URI of whole beats followed by an empty last beat
+    function void send_empty_ended(int lane, byte_queue_t text, int tag = 0);
+      /* verilator no_inline_task */
+      beat_t beat;
+      send_bytes(lane, 3, text);
+      send_queue[lane][$].last = 0;
+      beat = send_queue[lane][$];
+      beat.data = '0;
+      beat.length = 0;
+      beat.last = 1;
+      beat.start = 0;
+      beat.stop = 0;
+      beat.gap = 0;
+      beat.tag = tag;
+      send_queue[lane].push_back(beat);
+    endfunction
+
     function void set_traffic(int valid, int result, int export_pct);
       /* verilator no_inline_task */
       for (int l = 0; l < LANES; l++) begin
@@ -653,10 +675,12 @@ package nru_bench_pkg;
       longint deadline = cycle + timeout;
       while (!(lanes_empty() && results_done() && model.exports.size() == 0) && cycle < deadline)
         @(negedge vif.clk);
-      if (!lanes_empty() || !results_done() || model.exports.size() != 0)
-        fail($sformatf("not idle after %0d cycles: results %0d/%0d/%0d/%0d exports %0d", timeout,
-                       model.results[0].size(), model.results[1].size(), model.results[2].size(),
-                       model.results[3].size(), model.exports.size()));
+      if (!lanes_empty() || !results_done() || model.exports.size() != 0) begin
+        string counts = "";
+        for (int l = 0; l < LANES; l++) counts = {counts, $sformatf(" %0d", model.results[l].size())};
+        fail($sformatf("not idle after %0d cycles: results%s, exports %0d", timeout, counts,
+                       model.exports.size()));
+      end
       repeat (4) @(negedge vif.clk);
     endtask
 
@@ -843,14 +867,16 @@ package nru_bench_pkg;
 
     // Directed cases
 
-    // One new name on two lanes, d cycles apart, in both orders; then one name on all lanes
+    // One new name on two lanes, d cycles apart, in both orders and across the table
+    // copies; then one name on all lanes
     task cold_pairs(string stem);
       /* verilator no_inline_task */
+      int last_lane = LANES - 1;
       for (int d = 0; d < 9; d++) begin
         for (int order = 0; order < 4; order++) begin
           string name = $sformatf("%s%0d_%0d", stem, d, order);
-          int first = (order < 2) ? order : 2 + order % 2;
-          int second = (order < 2) ? 1 - order : (order == 2 ? 1 : 0);
+          int first = (order < 2) ? order : (order == 2 ? last_lane : 0);
+          int second = (order < 2) ? 1 - order : (order == 2 ? 1 : last_lane);
           send(first, 0, name);
           send(second, order % 2, name, 0, 0, d);
           wait_sent(2000);
@@ -915,6 +941,19 @@ package nru_bench_pkg;
       if (result_of(tag + 11)[25:24] != result_of(tag + 12)[25:24] ||
           result_of(tag + 11)[19:0] != result_of(tag + 12)[19:0])
         fail("b under xmlns=\"\" differs from b without declarations");
+
+      // a colon at byte 0 is an empty prefix, the default namespace for attributes too
+      send(2, 3, "urn:colon", 1, 0, 0, tag + 20);
+      send(2, 0, ":Lead", 0, 0, 0, tag + 21);
+      send(2, 1, ":lead", 0, 0, 0, tag + 22);
+      send(2, 1, "lead", 0, 0, 0, tag + 23);
+      send(2, 0, ":Lead", 0, 1);
+      send(2, 0, ":Lead", 1, 1, 0, tag + 24);
+      wait_idle();
+      expect_fields(tag + 21, NEW, NS_BOUND, result_of(tag + 20)[9:0], "element with a colon at byte 0");
+      expect_fields(tag + 22, NEW, NS_BOUND, result_of(tag + 20)[9:0], "attribute with a colon at byte 0");
+      expect_fields(tag + 23, KNOWN, NS_NONE, 0, "unprefixed attribute");
+      expect_fields(tag + 24, KNOWN, NS_NONE, 0, "colon at byte 0 without a declaration");
 
       // all-new 32-byte names and 128-byte URIs
       fresh_strings("BurstName", 32, 160, names);
@@ -1037,15 +1076,14 @@ package nru_bench_pkg;
       send(0, 0, "Envelope");
       send(1, 0, "Header");
       send(2, 0, "Body");
-      send(3, 1, "Id");
+      send(0, 1, "Id");
       wait_idle();
 
       // new strings pending, the export held, lane 1 inside a declaration, lane 2 inside a URI
       fresh_strings("PendingName", 24, 120, names);
       export_block = 1;
       valid_percent[0] = 30;
-      valid_percent[3] = 30;
-      foreach (names[i]) send_bytes((i % 2) * 3, 0, names[i]);
+      foreach (names[i]) send_bytes(0, 0, names[i]);
       send(1, 0, "Security", 1, 0);
       send(1, 2, "wsse", 1, 0);
       uri = padded("urn:clear:in:the:middle:", 120);
@@ -1092,11 +1130,11 @@ package nru_bench_pkg;
       expect_fields(tag, NEW, NS_NONE, 0, "URI finished during the drain");
       expect_register(REG_STATUS, 0, "STATUS after RESUME");
 
-      // second clear: random traffic, results slow on lane 3, CLEAR again while waiting
+      // second clear: random traffic, results slow on the last lane, CLEAR again while waiting
       for (int l = 0; l < LANES; l++) documents[l] = new(source, l, 0);
       set_traffic(90, 90, 70);
       random_traffic(500, 0);
-      result_percent[3] = 10;
+      result_percent[LANES - 1] = 10;
       export_percent = 20;
       cycles(20);
       reg_write(REG_CONTROL, 32'h1);
@@ -1107,7 +1145,7 @@ package nru_bench_pkg;
       reg_write(REG_CONTROL, 32'h1);
       model.clear();
       export_percent = 100;
-      result_percent[3] = 100;
+      result_percent[LANES - 1] = 100;
       while (model.exports.size() > 0 || !results_done()) @(negedge vif.clk);
       withdraw_lanes();
       for (int l = 0; l < LANES; l++) begin
@@ -1160,8 +1198,8 @@ package nru_bench_pkg;
       c = string_in_set("SetC", set);
       send_bytes(2, 0, c, 0, 0, 0, tag + 2);
       wait_idle();
-      send_bytes(3, 0, c, 0, 0, 0, tag + 3);
-      send_bytes(3, 1, a, 0, 0, 0, tag + 4);
+      send_bytes(LANES - 1, 0, c, 0, 0, 0, tag + 3);
+      send_bytes(LANES - 1, 1, a, 0, 0, 0, tag + 4);
       wait_idle();
       expect_fields(tag, NEW, NS_NONE, 0, "first of a set");
       expect_fields(tag + 1, NEW, NS_NONE, 0, "second of a set");
@@ -1178,7 +1216,7 @@ package nru_bench_pkg;
         send_bytes(0, 0, a, 0, 0, 0, tag + 10 + 10*variant);
         send_bytes(variant == 2 ? 0 : 1, 0, b, 0, 0, variant, tag + 11 + 10*variant);
         send_bytes(variant == 2 ? 0 : 2, 0, c, 0, 0, variant, tag + 12 + 10*variant);
-        send_bytes(3, 0, a, 0, 0, variant * 2, tag + 13 + 10*variant);
+        send_bytes(variant == 2 ? 1 : LANES - 1, 0, a, 0, 0, variant * 2, tag + 13 + 10*variant);
         wait_idle();
         expect_fields(tag + 12 + 10*variant, NOT_INTERNED, NS_NONE, 0, "third of a set in nearby groups");
       end
@@ -1205,6 +1243,24 @@ package nru_bench_pkg;
       expect_fields(tag + 43, NEW, NS_BOUND, result_of(tag + 40)[9:0], "element bound to a 128-byte URI");
       expect_fields(tag + 44, NEW, NS_UNRESOLVED, 0, "attribute bound to a too long URI");
       expect_fields(tag + 45, KNOWN, NS_UNRESOLVED, 0, "default namespace bound to a too long URI");
+
+      // empty last beats after full beats: hashed as sent, and a fifth beat is too long
+      a = padded("urn:one:full:beat:", 32);
+      b = padded("urn:two:full:beats:", 64);
+      c = padded("urn:four:full:beats:", 128);
+      send_bytes(0, 3, a, 1, 0, 0, tag + 80);
+      send_empty_ended(0, a, tag + 81);
+      send_empty_ended(0, b, tag + 82);
+      send_bytes(0, 3, b, 0, 0, 0, tag + 83);
+      send_empty_ended(0, c, tag + 84);
+      send(0, 0, "Limit", 0, 1, 0, tag + 85);
+      wait_idle();
+      expect_fields(tag + 80, NEW, NS_NONE, 0, "URI of one full beat");
+      expect_fields(tag + 81, NEW, NS_NONE, 0, "the same URI with an empty last beat");
+      expect_fields(tag + 82, NEW, NS_NONE, 0, "URI of two full beats and an empty one");
+      expect_fields(tag + 83, NEW, NS_NONE, 0, "the same URI in two beats");
+      expect_fields(tag + 84, TOO_LONG, NS_NONE, 0, "URI of four full beats and an empty fifth");
+      expect_fields(tag + 85, KNOWN, NS_UNRESOLVED, 0, "default namespace bound to the fifth-beat URI");
 
       // 33 declarations in one scope on lane 2
       for (int i = 0; i < 33; i++) begin
@@ -1292,10 +1348,27 @@ package nru_bench_pkg;
       expect_register(REG_STALL, 0, "STALL after reset");
       foreach (bytes[i]) bytes[i] = 0;
       for (int index = 5; index < 128; index += 9) begin
-        if (index >= REG_STRINGS && index < REG_ERRORS + LANES) continue;
+        if (index >= REG_STRINGS && index < REG_ERRORS + REG_LANES) continue;
         reg_write(index, 32'hA5A5_0000 + index);
         expect_register(index, 0, "unused register");
       end
+
+      // counters of lanes beyond LANES, and read-only registers, ignore writes
+      for (int l = LANES; l < REG_LANES; l++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          int index = REG_STRINGS + 4*kind + l;
+          reg_write(index, 32'h5A5A_0000 + index);
+          expect_register(index, 0, "counter of a lane beyond LANES");
+        end
+      end
+      reg_write(REG_ID, 32'hFFFF_FFFF);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_NEXT_ID, 32'hFFFF_FFFF);
+      reg_write(REG_CONTROL, 32'hFFFF_FFFC);
+      expect_register(REG_ID, ID_VALUE, "ID after a write");
+      expect_register(REG_STATUS, 0, "STATUS after writes");
+      expect_register(REG_NEXT_ID, 1, "NEXT_ID after a write");
+      expect_register(REG_CONTROL, 0, "CONTROL after a write");
 
       // frames to other nodes pass unchanged and make no request
       for (int f = 0; f < 12; f++) begin
@@ -1317,22 +1390,22 @@ package nru_bench_pkg;
       for (int i = 0; i < 6; i++) send(i % LANES, 0, element_names[i]);
       send(1, 1, "a:b");
       send(2, 2, "soap");
-      send(3, 0, "Body", 1, 1);
+      send(LANES - 1, 0, "Body", 1, 1);
       wait_idle();
       check_counters("ring traffic");
       reg_write(REG_STRINGS + 1, 32'h1234_5678);
       reg_write(REG_INSERTS + 2, 32'hFFFF_FFFF);
-      reg_write(REG_ERRORS + 3, 32'hFFFF_FFFE);
+      reg_write(REG_ERRORS + LANES - 1, 32'hFFFF_FFFE);
       reg_write(REG_STALL, 32'h0000_0100);
       model.strings[1] = 32'h1234_5678;
       model.inserts[2] = 32'hFFFF_FFFF;
-      model.errors[3] = 32'hFFFF_FFFE;
+      model.errors[LANES - 1] = 32'hFFFF_FFFE;
       check_counters("after counter writes");
       expect_register(REG_STALL, 32'h100, "STALL after a write");
       for (int i = 0; i < 6; i++) begin
         send(1, 0, element_names[i]);
         send(2, 0, $sformatf("Wrap%0d", i));
-        send(3, 0, $sformatf("u%0d:Err", i));
+        send(LANES - 1, 0, $sformatf("u%0d:Err", i));
       end
       wait_idle();
       check_counters("after wrapping");

@@ -2,6 +2,9 @@
 package nru_stimulus_pkg;
   import nru_model_pkg::*;
 
+  // Lane count of the top's default; the bench never overrides it
+  localparam int LANES = 3;
+
   typedef struct {
     bit [255:0] data;
     bit [5:0]   length;
