@@ -14,6 +14,7 @@ package nru_model_pkg;
     int        epoch;
     string     text;
     int        length;
+    int        beats;
   } result_entry_t;
 
   typedef enum int {BIND_ID, BIND_NONE, BIND_UNRESOLVED} binding_kind_e;
@@ -410,6 +411,7 @@ package nru_model_pkg;
       entry.epoch = epoch;
       entry.text = hex_text(text);
       entry.length = text.size();
+      entry.beats = beats;
       results[lane].push_back(entry);
       return result;
     endfunction
