@@ -12,3 +12,6 @@ PNR_RUN = laypnr -exit -threads $(THREADS)
 
 # Pictures (the place-and-route tool draws none)
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
+
+# Options of the place-and-route tool beyond OpenROAD's
+export NRU_TOOL_OPTIONS := tools/pnr_options.tcl
