@@ -24,4 +24,38 @@ interface nru_bench_if #(parameter int LANES = nru_stimulus_pkg::LANES);
   logic                 ring_in_frame = 0;
   logic [7:0]           ring_out_data;
   logic                 ring_out_frame;
+
+  // Design-side copies of the inputs, taken just after each falling edge. Verilator
+  // does not wake the design's logic on a write from a class through the virtual
+  // interface, so the class never drives the design directly.
+  logic [LANES-1:0]     drive_name_valid = '0;
+  logic [256*LANES-1:0] drive_name_data = '0;
+  logic [6*LANES-1:0]   drive_name_length = '0;
+  logic [2*LANES-1:0]   drive_name_kind = '0;
+  logic [LANES-1:0]     drive_name_last = '0;
+  logic [LANES-1:0]     drive_name_start = '0;
+  logic [LANES-1:0]     drive_name_end = '0;
+  logic [LANES-1:0]     drive_result_ready = '0;
+  logic                 drive_export_ready = 0;
+  logic [7:0]           drive_ring_in_data = '0;
+  logic                 drive_ring_in_frame = 0;
+
+  always @(negedge clk) begin
+    #50ps;
+    drive_name_valid = name_valid;
+    drive_name_data = name_data;
+    drive_name_length = name_length;
+    drive_name_kind = name_kind;
+    drive_name_last = name_last;
+    drive_name_start = name_start;
+    drive_name_end = name_end;
+    drive_result_ready = result_ready;
+    drive_export_ready = export_ready;
+  end
+
+  always @(negedge ring_clk) begin
+    #50ps;
+    drive_ring_in_data = ring_in_data;
+    drive_ring_in_frame = ring_in_frame;
+  end
 endinterface
