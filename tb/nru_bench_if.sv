@@ -25,9 +25,13 @@ interface nru_bench_if #(parameter int LANES = nru_stimulus_pkg::LANES);
   logic [7:0]           ring_out_data;
   logic                 ring_out_frame;
 
-  // Design-side copies of the inputs, taken just after each falling edge. Verilator
-  // does not wake the design's logic on a write from a class through the virtual
-  // interface, so the class never drives the design directly.
+  // Design-side copies of the inputs, taken just after each falling edge, and of the
+  // resets when the bench signals a change. Verilator does not always wake the design's
+  // logic on a write from a class through the virtual interface, so the class never
+  // drives the design directly.
+  event                 resets_written;
+  logic                 drive_rst_n = 0;
+  logic                 drive_ring_rst_n = 0;
   logic [LANES-1:0]     drive_name_valid = '0;
   logic [256*LANES-1:0] drive_name_data = '0;
   logic [6*LANES-1:0]   drive_name_length = '0;
@@ -51,6 +55,11 @@ interface nru_bench_if #(parameter int LANES = nru_stimulus_pkg::LANES);
     drive_name_end = name_end;
     drive_result_ready = result_ready;
     drive_export_ready = export_ready;
+  end
+
+  always @(resets_written) begin
+    drive_rst_n = rst_n;
+    drive_ring_rst_n = ring_rst_n;
   end
 
   always @(negedge ring_clk) begin

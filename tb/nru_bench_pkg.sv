@@ -344,6 +344,18 @@ package nru_bench_pkg;
 
     // Resets
 
+    function void set_core_reset(bit level);
+      /* verilator no_inline_task */
+      vif.rst_n = level;
+      ->vif.resets_written;
+    endfunction
+
+    function void set_ring_reset(bit level);
+      /* verilator no_inline_task */
+      vif.ring_rst_n = level;
+      ->vif.resets_written;
+    endfunction
+
     longint ring_cycle = 0;
     longint reset_event_ring = -1000;
 
@@ -364,7 +376,7 @@ package nru_bench_pkg;
     task watch_core_reset();
       /* verilator no_inline_task */
       forever begin
-        @(vif.rst_n);
+        @(vif.drive_rst_n);
         reset_event_ring = ring_cycle;
         if (vif.rst_n !== 1'b1) begin
           core_reset_seen();
@@ -378,7 +390,7 @@ package nru_bench_pkg;
     task watch_ring_reset();
       /* verilator no_inline_task */
       forever begin
-        @(vif.ring_rst_n);
+        @(vif.drive_ring_rst_n);
         reset_event_ring = ring_cycle;
         if (vif.ring_rst_n !== 1'b1) ring_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
         else ring_check_from = ring_cycle + 12;
@@ -389,9 +401,9 @@ package nru_bench_pkg;
       /* verilator no_inline_task */
       @(negedge vif.clk);
       #1.3;
-      vif.rst_n = 0;
+      set_core_reset(0);
       #(length_ns);
-      vif.rst_n = 1;
+      set_core_reset(1);
     endtask
 
     task wait_open(int timeout = 4000);
@@ -1448,9 +1460,9 @@ package nru_bench_pkg;
       fork
         begin
           @(negedge vif.clk);
-          vif.rst_n = 0;
+          set_core_reset(0);
           #1200.0;
-          vif.rst_n = 1;
+          set_core_reset(1);
         end
         begin
           ring_wait(8);
@@ -1475,10 +1487,10 @@ package nru_bench_pkg;
       /* verilator no_inline_task */
       @(negedge vif.ring_clk);
       #3.1;
-      vif.ring_rst_n = 0;
+      set_ring_reset(0);
       ring_known = 0;
       #(length_ns);
-      vif.ring_rst_n = 1;
+      set_ring_reset(1);
     endtask
 
     task reset_in_traffic(real core_ns, real ring_ns, int traffic);
@@ -1576,9 +1588,9 @@ package nru_bench_pkg;
           begin
             @(ring_sixth_byte);
             #(20.0 + offset * period_ns);
-            vif.rst_n = 0;
+            set_core_reset(0);
             #160.0;
-            vif.rst_n = 1;
+            set_core_reset(1);
           end
         join
         ring_wait(RING_GAP);
@@ -1643,9 +1655,9 @@ package nru_bench_pkg;
       #200.0;
       xcheck_on = 1;
       #220.0;
-      vif.ring_rst_n = 1;
+      set_ring_reset(1);
       #37.0;
-      vif.rst_n = 1;
+      set_core_reset(1);
       wait_open();
       ring_wait(4);
 

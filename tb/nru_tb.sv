@@ -11,7 +11,7 @@ module nru_tb;
 
   nru dut (
     .clk            (bus.clk),
-    .rst_n          (bus.rst_n),
+    .rst_n          (bus.drive_rst_n),
     .name_valid     (bus.drive_name_valid),
     .name_ready     (bus.name_ready),
     .name_data      (bus.drive_name_data),
@@ -29,7 +29,7 @@ module nru_tb;
     .export_header  (bus.export_header),
     .export_last    (bus.export_last),
     .ring_clk       (bus.ring_clk),
-    .ring_rst_n     (bus.ring_rst_n),
+    .ring_rst_n     (bus.drive_ring_rst_n),
     .ring_in_data   (bus.drive_ring_in_data),
     .ring_in_frame  (bus.drive_ring_in_frame),
     .ring_out_data  (bus.ring_out_data),
