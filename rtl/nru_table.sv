@@ -128,10 +128,21 @@ module nru_table
 
     assign read_issued = read_request[lane] && !(lane % 2 == 0 && write_any);
 
-    capture_follows_read: assert property (
-      @(posedge clk) disable iff (!rst_n)
-      advance && s4_lookup[lane] |-> $past(read_issued)
-    );
+    // Written as a concurrent property with $past, this check fired in
+    // Verilator on cycles where the same check as an immediate assertion, and
+    // the four-state run of the property, both hold. The read is kept in a
+    // flop of its own, which nothing else reads and synthesis drops.
+    logic read_issued_q;
+
+    always_ff @(posedge clk) begin
+      read_issued_q <= read_issued;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && advance && s4_lookup[lane]) begin
+        capture_follows_read: assert (read_issued_q);
+      end
+    end
   end
 
 endmodule
