@@ -199,8 +199,10 @@ module nru_export_buffer #(
   end
 
   assign export_valid = queue_valid[0];
-  assign export_header = queue_word[0][129];
-  assign export_last = queue_word[0][128];
+  // The flags come from a data register without reset, so they are masked
+  // while no word is offered, to be known after reset.
+  assign export_header = queue_valid[0] && queue_word[0][129];
+  assign export_last = queue_valid[0] && queue_word[0][128];
   assign export_data = queue_word[0][127:0];
   assign empty = free_words == 10'(DEPTH) && !read_arriving && !queue_valid[0];
 
