@@ -128,10 +128,11 @@ module nru_table
 
     assign read_issued = read_request[lane] && !(lane % 2 == 0 && write_any);
 
-    // Written as a concurrent property with $past, this check fired in
-    // Verilator on cycles where the same check as an immediate assertion, and
-    // the four-state run of the property, both hold. The read is kept in a
-    // flop of its own, which nothing else reads and synthesis drops.
+    // Written as a concurrent property with $past, this check fired in the
+    // sign-off's bench simulator on cycles where the same check as an
+    // immediate assertion, and the four-state run of the property, both hold.
+    // The read is kept in a flop of its own, which nothing else reads and
+    // synthesis drops.
     logic read_issued_q;
 
     always_ff @(posedge clk) begin
