@@ -1,0 +1,126 @@
+Floorplan, clocks and power
+===========================
+
+This page derives the outline, channels, budgets and grid of ``nru`` from
+the specification (:doc:`spec`). Figures marked as measured come from the
+run named beside them in ``runs/``. SRAM timing rests on the macro's typical
+Liberty alone, so every figure that includes an SRAM path is an estimate.
+
+Data flow and placement
+-----------------------
+
+Data flows from west to east. The lanes enter on the west edge, pass the
+splitter, hash, binding stacks and staging in their own horizontal bands
+(lane 0 to the north), meet at the allocator and insert engine on the east
+side of the lane region, read the table to the east, and leave as results on
+the east edge. The export port is on the north edge above the export buffer.
+
+The twelve SRAMs (683.1 by 416.5 um each, 3.41 mm2 together) form a block
+of three columns by four rows at the east side:
+
+=========  ==============================  ==============================
+row        western two columns             eastern column
+=========  ==============================  ==============================
+1 (north)  table copy A, macros 0 and 1    export buffer macro 0
+2          table copy A, macros 2 and 3    export buffer macro 1
+3          table copy B, macros 0 and 1    export buffer macro 2
+4 (south)  table copy B, macros 2 and 3    export buffer macro 3
+=========  ==============================  ==============================
+
+The second row of each copy is flipped (MX), so that the port-0 outputs of
+both rows of a copy face the channel between them. That channel holds the
+capture flops of the lane that reads port 0 (lanes 0 and 2), one across from
+each output pin, since an SRAM output may carry only 27.6 fF. Port-1 data
+leaves from the top edges, so lane 1 is captured in the outer north channel
+and in the middle channel.
+
+Every table macro is read on both ports and its pins lie on all four edges,
+so no macro touches the core edge. The block keeps channels of 60 um between
+columns, between the rows of a copy and all round, and 120 um in the middle
+channel between the copies, which also carries the export write bus. The
+channels are blocked to cells except for 16 um capture bands beside the SRAM
+output edges, a 40 um strip along the east edge for the result queues, and a
+50 um strip above the export column for the export reader.
+
+Outline and utilization
+-----------------------
+
+Utilization is standard-cell area (logic, buffers, clock tree and taps, no
+fill) over the area open to cells: the core less the macros, their halos and
+the blocked channels. That figure describes the lane region, where nearly all
+the logic is, and not an average diluted by empty channels.
+
+The macro block with its channels is 2,290 um wide and 2,045 um high. The
+height of the core therefore cannot be below about 2,100 um, and a 3:2
+outline is then about 3,150 um wide, which leaves a lane region about 825 um
+wide. At three lanes the placed cells come to 1.05 mm2 (run R02), and the
+area open to cells is 2.04 mm2, so utilization is about 54%, near the
+target of 55%, in a die of 3,175 by 2,117 um (6.72 mm2, within 7 mm2). At four
+lanes the same target needed 7.18 mm2, which is one reason why three lanes
+are built (run R01).
+
+The outline is frozen at RTL freeze from the measured area, and the layout
+check (``scripts/check_layout.tcl``) holds every placement to 55% within 3
+points, to the 3:2 ratio, to the channel widths and orientations, and to the
+pin sides.
+
+Pins
+----
+
+Name pins lie on the west edge in three bands, one for each lane, lane 0 to
+the north, so that each lane's input registers sit next to its pins. Result
+pins are on the east edge, export pins on the north edge, and the ring, scan
+and test pins on the south edge. ``clk`` and ``rst_n`` are at the southwest
+corner. Pins use met2 (vertical edges) and met3 (horizontal edges).
+
+Timing budgets
+--------------
+
+=============================  ==========================================
+item                           figure
+=============================  ==========================================
+core clock                     9.259 ns, 280 ps setup and 40 ps hold uncertainty, 5% OCV
+input to register              9.259 - 4.2 - 0.28 = 4.78 ns
+register to result port        9.259 - 3.7 - 0.28 = 5.28 ns
+register to export port        9.259 - 5.0 - 0.28 = 3.98 ns
+SRAM read to capture flop      data after the falling edge (4.63 ns) plus 0.53 ns, 10% derated, leaves about 3.6 ns
+latency                        11 cycles, limit 12
+insert cost                    1 + ceil(n/16) cycles a new string, at least k + 1 for k new strings
+throughput                     at least 98% of one string a lane a cycle, less the insert cycles
+=============================  ==========================================
+
+Port delays count from the mean arrival of ``clk`` at the port registers
+(``at_mean_arrival``), so the budgets above hold after the clock tree too.
+Crossings between ``clk`` and ``ring_clk`` are bounded to one core period,
+with no hold check, because every one passes a two-flop synchroniser or is
+held stable by the handshake.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner. A trunk of clock buffers runs from
+there to the middle of the register and macro sinks, and the tree is built
+below it. The 24 SRAM clock pins are balanced with the registers, not on a
+tree of their own. Insertion delay must stay within 4.5 ns and skew within
+0.7 ns over every sink, SRAM pins included, which ``scripts/check_clock.tcl``
+measures at each corner, since the sign-off's own figures leave the SRAM pins
+out. Clock gates (``sky130_fd_sc_hd__sdlclkp``) sit behind the
+``clock_gate`` wrapper on the stage data registers, the staging and the
+binding-stack entries.
+
+Power grid
+----------
+
+Signals route on met1 to met4. The SRAMs' supply rings are closed by their
+obstructions on met1 to met4 and can be reached only by via4 from met5, so the
+block's met5 carries supply straps and nothing else. The grid is:
+
+- met1 rails along the rows, 0.48 um;
+- met4 straps, vertical, 1.6 um wide, a VDD and a VSS strap every 55.2 um;
+- met5 straps, horizontal, 3.2 um wide, a VDD and a VSS strap every 55.2 um,
+  across the whole die, landing on every met4 strap and on each SRAM ring.
+
+The met5 straps are the block's supply pins and continue the chip's met5
+grid. For the static drop each strap is fed at both ends, on the west and east
+edges, with 5 mW added for each SRAM. The block is the only level, so it has
+the whole 3% budget.
