@@ -5,9 +5,9 @@ The first full pass through detailed placement at three lanes, on the RTL of
 commit c53c8fa, with ideal clocks at ss_100C_1v60, 280 ps setup uncertainty
 and 5% derates (flow stages 1 to 10, eight threads).
 
-Placement first read 10.7 ns of negative slack, on the paths from the core
-reset synchroniser to some 24,000 asynchronous clears and on the S1 split,
-before any buffering. Repair of fanout and slew, then timing repair, and the
+Global placement first read 10.7 ns of negative slack, on unbuffered
+high-fanout nets such as a lane's back-end valid into the 32 binding-stack
+entries. Repair of fanout and slew, then timing repair, and the
 timing-driven detailed placement closed it:
 
 ==================  ==========  ===========
@@ -20,8 +20,8 @@ legalized           -0.92       -17.5
 detailed placement  +0.83       0
 ==================  ==========  ===========
 
-The worst remaining setup path runs through the ripple carry of a 32-bit error
-counter in the register file, at +0.83 ns. The die is 3,175 by 2,117 um
+The worst remaining setup path runs from the S1 register of lane 1 through
+the hash digest into S2, at +0.83 ns. The die is 3,175 by 2,117 um
 (6.72 mm2), the placed cells 1.05 mm2, and the area open to cells 2.04 mm2,
 about 54%. The 32 scan chains hold at most 789 flops. A global route made for
 the report has no overflow; 2% of the die lies above 100% of its tracks, at
