@@ -3,12 +3,25 @@
 source flow/settings.tcl
 set build_dir $::env(NRU_BUILD)
 
-proc read_views {} {
+# Options that only the installed place-and-route tool takes
+set tree_options {}
+if {[info exists ::env(NRU_TOOL_OPTIONS)]} { source $::env(NRU_TOOL_OPTIONS) }
+
+proc read_views {{corners slow}} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     read_lef $::sram_lef
-    read_liberty $::slow_lib
-    read_liberty $::sram_lib
+    if {$corners eq "slow"} {
+        read_liberty $::slow_lib
+        read_liberty $::sram_lib
+        return
+    }
+    # The SRAM has a typical view only, so it stands in at both corners.
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [set ::${corner}_lib]
+        read_liberty -corner $corner $::sram_lib
+    }
 }
 
 proc read_constraints {} {
@@ -18,8 +31,8 @@ proc read_constraints {} {
     set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
 }
 
-proc load_stage {stage} {
-    read_views
+proc load_stage {stage {corners slow}} {
+    read_views $corners
     read_db $::build_dir/$stage.odb
     read_constraints
     set_dont_use $::dont_use
@@ -45,12 +58,12 @@ proc sram_instances {} {
 proc report_stage {stage} {
     file mkdir $::build_dir/reports
     set path $::build_dir/reports/$stage.timing.rpt
-    set wns [worst_slack -max]
-    set tns [total_negative_slack -max]
+    set line [format "stage %s: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns" $stage \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
     set file [open $path w]
-    puts $file [format "stage %s: setup wns %.3f ns, tns %.2f ns" $stage $wns $tns]
+    puts $file $line
     close $file
-    puts [format "stage %s: setup wns %.3f ns, tns %.2f ns" $stage $wns $tns]
+    puts $line
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $path
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 }

@@ -1,13 +1,14 @@
-# Clock tree, then the port budgets against the built tree and repair
+# Clock tree, then the port budgets against the built tree and repair at both corners
 
 source flow/common.tcl
-load_stage 10_detail
+load_stage 10_detail $corners
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-# The SRAM clock pins are sinks of the same tree as the registers, so they are balanced with them.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# The SRAM clock pins are sinks of the register tree, so they are balanced with the registers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
