@@ -19,16 +19,17 @@ SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_
 SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 
 CONSTRAINTS := constraints/nru.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-SETTINGS := flow/settings.tcl flow/common.tcl
+SETTINGS := flow/settings.tcl flow/common.tcl $(NRU_TOOL_OPTIONS)
 RUN := scripts/run_stage.sh
 export NRU_VIEWS := $(VIEWS)
 export NRU_BUILD := $(LAYOUT)
 export NRU_NETLIST := $(NETLIST)
 
-STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail cts
-STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11
+STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail cts grt drt fill eco
+STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
-.PHONY: all views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES)
+.PHONY: all views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
+	gds final check-clock test-check-clock hold-share signoff-inputs
 all: layout reports check-layout
 
 # Run-time SRAM views
@@ -87,6 +88,46 @@ test-check-layout:
 # Constraints and taps on the placed layout
 early: detail
 	signoff run signoff/$(TOP).toml --early $(LAYOUT)/10_detail.def --out $(BUILD)/early
+
+# Final layout: the ECO stage's database, its DEF and the merged GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+FINAL := $(LAYOUT)/final
+gds: eco
+	@$(RUN) $(LAYOUT)/gds.stamp $(LAYOUT)/gds.out $(FINAL).gds \
+	  "cp $(LAYOUT)/15_eco.odb $(FINAL).odb && cp $(LAYOUT)/15_eco.def $(FINAL).def && \
+	   python3 scripts/merge_gds.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	     --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
+	     --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
+	     --out $(FINAL).gds" \
+	  scripts/merge_gds.py $(LAYOUT)/15_eco.stamp
+final: gds
+
+# Clock insertion delay and skew at both corners, SRAM clock pins included
+CLOCK_DEF ?= $(FINAL).def
+check-clock:
+	@status=0; for corner in slow fast; do \
+	  NRU_CORNER=$$corner NRU_DEF=$(CLOCK_DEF) $(VIEW_RUN) scripts/check_clock.tcl > $(LAYOUT)/check_clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|check_clock)' $(LAYOUT)/check_clock_$$corner.log; \
+	done; exit $$status
+
+# The clock check must fail on a layout without a tree and on a tightened limit
+test-check-clock: detail
+	@if NRU_CORNER=slow NRU_DEF=$(LAYOUT)/10_detail.def $(VIEW_RUN) scripts/check_clock.tcl > $(BUILD)/check_clock_no_tree.log 2>&1; then \
+	  echo "check_clock passed a layout without a clock tree"; exit 1; fi
+	@grep -c FAIL $(BUILD)/check_clock_no_tree.log | xargs -I{} echo "check_clock: layout without a tree refused with {} failures"
+	@if NRU_CORNER=fast NRU_LATENCY_LIMIT=0.5 NRU_SKEW_LIMIT=0.05 NRU_DEF=$(CLOCK_DEF) $(VIEW_RUN) scripts/check_clock.tcl > $(BUILD)/check_clock_tight.log 2>&1; then \
+	  echo "check_clock passed a latency over a tightened limit"; exit 1; fi
+	@grep -c FAIL $(BUILD)/check_clock_tight.log | xargs -I{} echo "check_clock: tightened limits refused with {} failures"
+
+# Hold buffers against the cell area
+HOLD_DEF ?= $(FINAL).def
+hold-share:
+	python3 scripts/hold_share.py --def $(HOLD_DEF) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --limit 0.02
+
+# Everything that signoff/$(TOP).toml names
+signoff-inputs: synth gds
+	@python3 scripts/power_sources.py --sources $(LAYOUT)/power_sources.toml --config signoff/$(TOP).toml
+	@ls -l $(NETLIST) $(FINAL).def $(FINAL).gds
 
 clean-layout:
 	rm -rf $(LAYOUT)
