@@ -47,7 +47,8 @@ port                dir   width      meaning
 
 ``name_valid`` may be raised, and the beat changed, whatever ``name_ready``
 is; a beat is taken only in a cycle with both high. ``result_valid`` and
-``export_valid`` stay high with their data unchanged until taken. While
+``export_valid`` stay high with their data unchanged until taken, and
+``export_header`` and ``export_last`` are 0 while ``export_valid`` is low. While
 ``rst_n`` is low, and during the sweep that follows it, ``name_ready``,
 ``result_valid`` and ``export_valid`` are low.
 
