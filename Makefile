@@ -102,8 +102,11 @@ gds: eco
 	  scripts/merge_gds.py $(LAYOUT)/15_eco.stamp
 final: gds
 
-# Clock insertion delay and skew at both corners, SRAM clock pins included
+# Clock insertion delay and skew at both corners, SRAM clock pins included; CLOCK_SPEF names the
+# parasitics folder of a sign-off run on the same layout
 CLOCK_DEF ?= $(FINAL).def
+CLOCK_SPEF ?=
+export NRU_SPEF_DIR := $(CLOCK_SPEF)
 check-clock:
 	@status=0; for corner in slow fast; do \
 	  NRU_CORNER=$$corner NRU_DEF=$(CLOCK_DEF) $(VIEW_RUN) scripts/check_clock.tcl > $(LAYOUT)/check_clock_$$corner.log 2>&1 || status=1; \

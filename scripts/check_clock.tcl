@@ -27,9 +27,16 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {$routed} {
+# Sign-off's own parasitics where a run left them (NRU_SPEF_DIR holds CORNER.spef), since extraction here
+# read about a quarter of the clock nets' capacitance on the router's DEF.
+set corner_name [string map {sky130_fd_sc_hd__ "" .lib ""} [file tail [set ${corner}_lib]]]
+if {[info exists ::env(NRU_SPEF_DIR)] && $::env(NRU_SPEF_DIR) ne ""} {
+    read_spef $::env(NRU_SPEF_DIR)/$corner_name.spef
+} elseif {$routed} {
+    # The kit's rules for the corner's RC; the platform's own rules give about half the capacitance.
+    set rc [dict get {slow max fast min} $corner]
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 } else {
     set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
     set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
