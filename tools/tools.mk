@@ -15,3 +15,13 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 
 # Options of the place-and-route tool beyond OpenROAD's
 export NRU_TOOL_OPTIONS := tools/pnr_options.tcl
+
+# Equivalence of a gate netlist with the RTL
+EQUIV_RUN = tools/equivalence.sh
+
+# Every tool that the flow calls must answer
+check-tools:
+	gatesyn --version
+	laypnr -version
+	poppy --version
+	eqcheck --version
