@@ -134,3 +134,33 @@ signoff-inputs: synth gds
 
 clean-layout:
 	rm -rf $(LAYOUT)
+
+# The last layout's netlist against the RTL
+EQUIVALENCE := $(BUILD)/equivalence
+equivalence: gds
+	@mkdir -p $(EQUIVALENCE)
+	NRU_DEF=$(FINAL).def NRU_OUT=$(EQUIVALENCE)/final.v $(VIEW_RUN) scripts/write_netlist.tcl > $(EQUIVALENCE)/netlist.log 2>&1
+	THREADS=$(THREADS) NRU_VIEWS=$(VIEWS) $(EQUIV_RUN) $(EQUIVALENCE)/final.v $(EQUIVALENCE)/run
+
+# CI's gate on the last layout at both corners; a failing item passes only where signoff/pending lists it
+flow-gate: gds
+	@status=0; for corner in slow fast; do \
+	  NRU_CORNER=$$corner NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(FINAL).def \
+	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_$$corner.log 2>&1 || status=1; \
+	  python3 scripts/pending_gate.py --pending signoff/pending --items 6 $(BUILD)/flow_gate_$$corner.log || status=1; \
+	done; exit $$status
+
+# The gate must refuse a layout that misses: the placed layout has no wires
+test-flow-gate: gds
+	@if NRU_CORNER=slow NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(LAYOUT)/10_detail.def \
+	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_bad.log 2>&1 && \
+	  python3 scripts/pending_gate.py --pending signoff/pending --items 6 $(BUILD)/flow_gate_bad.log > /dev/null; then \
+	  echo "flow gate passed a layout without wires"; exit 1; fi
+	@echo "flow gate: layout without wires refused"
+
+# Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
+signoff: gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) check-layout hold-share equivalence flow-gate THREADS=$(THREADS)
+	$(MAKE) check-clock CLOCK_SPEF=build/signoff/$(TOP)/parasitics THREADS=$(THREADS)
+	$(MAKE) -f tools/sim.mk sim-xcheck
