@@ -54,8 +54,10 @@ for layer_number in (67, 68, 69, 70, 71, 72):
             copied += 1
 
 # Only the top and the cells below it are written.
+# Library cells that the design doesn't use go, but not their subcells that it does use, which a
+# recursive delete would take out of the design too.
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
 layout.write(args.out)
 print(f"merge_gds: {top.name} with {len(abstracts)} cells, {copied} pin shapes copied to drawing, written to {args.out}")
