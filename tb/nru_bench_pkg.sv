@@ -23,6 +23,7 @@ package nru_bench_pkg;
   localparam int LANE_SLOTS = 1 << $clog2(LANES);
 
   localparam int SWEEP_CYCLES = 512;
+  localparam int READY_EDGES = 514;
   localparam int RING_GAP = 14;
   localparam int STALL_LIMIT = 6000;
   localparam int HISTORY = 1024;
@@ -212,6 +213,12 @@ package nru_bench_pkg;
         fail($sformatf("unknown control output: ready %b result_valid %b export_valid %b header %b last %b ring_frame %b",
                        vif.name_ready, vif.result_valid, vif.export_valid, vif.export_header, vif.export_last, vif.ring_out_frame));
 
+      // no flags without a word
+      if (xcheck_on && vif.rst_n === 1'b1 && vif.export_valid !== 1'b1 &&
+          (vif.export_header !== 1'b0 || vif.export_last !== 1'b0))
+        fail($sformatf("export flags header %b last %b while export_valid is %b",
+                       vif.export_header, vif.export_last, vif.export_valid));
+
       if (vif.rst_n !== 1'b1 || sweeping) begin
         if (xcheck_on && (vif.name_ready !== '0 || vif.result_valid !== '0 || vif.export_valid !== 1'b0))
           if (vif.rst_n !== 1'b1 || vif.name_ready === '0)
@@ -383,8 +390,39 @@ package nru_bench_pkg;
         end else begin
           sweeping = 1;
           release_cycle = cycle;
+          fork
+            time_opening();
+          join_none
         end
       end
+    endtask
+
+    // Counts the rising clk edges from the release of rst_n to the one after which
+    // name_ready is first high. A release within 0.3 ns of an edge may or may not be
+    // seen by that edge, so its count is not checked.
+    int ready_edges_seen = 0;
+    int releases_timed = 0;
+
+    task time_opening();
+      /* verilator no_inline_task */
+      realtime released = $realtime;
+      int edges = 0;
+      bit near_edge = 0;
+      while (edges < 4 * SWEEP_CYCLES) begin
+        @(posedge vif.clk);
+        if (edges == 0 && ($realtime - released < 0.3 || $realtime - released > period_ns - 0.3))
+          near_edge = 1;
+        edges++;
+        #0.2;
+        if (vif.rst_n !== 1'b1) return;
+        if (vif.name_ready !== '0) break;
+      end
+      ready_edges_seen = edges;
+      if (near_edge) return;
+      releases_timed++;
+      if (edges != READY_EDGES)
+        fail($sformatf("name_ready rose after %0d clk edges from the reset release, expected %0d",
+                       edges, READY_EDGES));
     endtask
 
     task watch_ring_reset();
@@ -421,7 +459,6 @@ package nru_bench_pkg;
     int       ring_position = 0;
     bit [7:0] ring_address = 0;
     longint   ring_check_from = 0;
-    event     ring_sixth_byte;
 
 
     function void sample_ring();
@@ -476,7 +513,6 @@ package nru_bench_pkg;
         vif.ring_in_frame = 1;
         vif.ring_in_data = bytes[i];
         if (i == 0) first = ring_cycle + 1;
-        if (i == 5) ->ring_sixth_byte;
       end
       ring_idle(1);
       while (ring_cycle < first + count) @(posedge vif.ring_clk);
@@ -1092,6 +1128,23 @@ package nru_bench_pkg;
       send(0, 1, "Id");
       wait_idle();
 
+      // only lane 0 busy, its names resolved through a binding up to the clear
+      send(0, 2, "q", 1, 0);
+      send(0, 3, "urn:clear:lane0");
+      for (int i = 0; i < 600; i++) send(0, 1, (i % 2) ? "q:Item" : "q:Part");
+      cycles(20);
+      reg_write(REG_CONTROL, 32'h1);
+      poll_register(REG_STATUS, 32'h7, '1, 40, seen);
+      finish_open_strings();
+      poll_register(REG_STATUS, 32'h7, 32'h4, 80, seen);
+      model.clear();
+      withdraw_lanes();
+      for (int l = 0; l < LANES; l++) closed_expected[l] = 0;
+      reg_write(REG_CONTROL, 32'h2);
+      send(0, 1, "q:Item", 0, 0, 0, tag + 40);
+      wait_idle();
+      expect_fields(tag + 40, NEW, NS_UNBOUND, 0, "prefixed name after a clear");
+
       // new strings pending, the export held, lane 1 inside a declaration, lane 2 inside a URI
       fresh_strings("PendingName", 24, 120, names);
       export_block = 1;
@@ -1186,6 +1239,129 @@ package nru_bench_pkg;
       random_traffic(400, 0);
       drain_traffic();
       check_counters("clear");
+    endtask
+
+    // Deep binding stacks
+
+    // Prefix of one stack entry: short, of 14 to 17 ASCII bytes, or of 16 to 28 bytes with UTF-8
+    function byte_queue_t entry_prefix(int lane, int entry);
+      /* verilator no_inline_task */
+      byte_queue_t text = to_bytes($sformatf("e%0d", entry));
+      byte_queue_t tail;
+      case (entry % 3)
+        0: ;
+        1: text = padded($sformatf("prefix%0dn%0d", entry, lane), 14 + entry % 4);
+        default: begin
+          tail = utf8_text(source, 14 + (entry + lane) % 12);
+          foreach (tail[i]) text.push_back(tail[i]);
+        end
+      endcase
+      return text;
+    endfunction
+
+    function void look_up_entries(int lane, byte_queue_t prefixes [$]);
+      /* verilator no_inline_task */
+      foreach (prefixes[e]) begin
+        byte_queue_t name = prefixes[e];
+        name.push_back(8'h3A);
+        name.push_back(8'h61 + 8'(e % 26));
+        name.push_back(8'h74);
+        send_bytes(lane, 1, name);
+      end
+      send(lane, 1, ":at");
+    endfunction
+
+    // Scopes of declarations up to 32 entries (33 in round 2, whose last push is lost),
+    // a lookup of every entry after each scope, then the unwind with a lookup of every
+    // entry at each depth. The binding kind of an entry rotates with the round.
+    function void stack_document(int lane, int round);
+      /* verilator no_inline_task */
+      int depths [$];
+      int counts [$];
+      byte_queue_t prefixes [$];
+      int depth = 0;
+      int entry = 0;
+      case (round)
+        0: begin
+          depths = '{1, 2, 3, 4, 5, 6, 7, 8};
+          counts = '{4, 4, 4, 4, 4, 4, 4, 4};
+        end
+        1: begin
+          depths = '{2, 4, 5, 7, 9, 12, 14, 15};
+          counts = '{3, 5, 4, 4, 4, 4, 4, 4};
+        end
+        default: begin
+          depths = '{1, 3, 6};
+          counts = '{12, 10, 11};
+        end
+      endcase
+      foreach (depths[s]) begin
+        while (depth < depths[s] - 1) begin
+          send(lane, 0, "Wrap", 1, 0);
+          depth++;
+        end
+        for (int k = 0; k < counts[s]; k++) begin
+          byte_queue_t uri;
+          bit default_namespace = ((entry + round + lane) % 7 == 3);
+          case ((entry + round) % 3)
+            0: uri = to_bytes($sformatf("urn:stack:%0d:%0d:%0d", lane, round, entry));
+            1: uri.delete();
+            default: uri = padded($sformatf("urn:stack:long:%0d:", entry), 129 + entry % 9);
+          endcase
+          if (!default_namespace) begin
+            byte_queue_t prefix = entry_prefix(lane, entry);
+            send_bytes(lane, 2, prefix, k == 0, 0);
+            prefixes.push_back(prefix);
+          end
+          send_bytes(lane, 3, uri, k == 0 && default_namespace, 0);
+          entry++;
+        end
+        depth++;
+        send(lane, 0, "Scope");
+        look_up_entries(lane, prefixes);
+      end
+      while (depth > 0) begin
+        send(lane, 0, "Wrap", 0, 1);
+        depth--;
+        look_up_entries(lane, prefixes);
+      end
+    endfunction
+
+    // Declarations and prefixed names with prefixes of 1 to 31 bytes, UTF-8 in both parts
+    function void split_document(int lane);
+      /* verilator no_inline_task */
+      for (int n = 0; n < 31; n++) begin
+        int length = 1 + (n + 7 * lane) % 31;
+        byte_queue_t prefix = utf8_text(source, length);
+        byte_queue_t local_name = utf8_text(source, source.range(0, 31 - length));
+        byte_queue_t name = prefix;
+        byte_queue_t other;
+        name.push_back(8'h3A);
+        foreach (local_name[i]) name.push_back(local_name[i]);
+        other = prefix;
+        other.push_back(8'h3A);
+        if (length <= 29) begin
+          other.push_back(8'hC3);
+          other.push_back(8'hA9);
+        end
+        append(send_queue[lane], string_beats(2, prefix, 1, 0, 0, 0, source, 1));
+        send_bytes(lane, 3, to_bytes($sformatf("urn:split:%0d:%0d", lane, n)));
+        append(send_queue[lane], string_beats(0, name, 0, 0, 0, 0, source, 1));
+        append(send_queue[lane], string_beats(1, other, 0, 0, 0, 0, source, 1));
+        append(send_queue[lane], string_beats(0, name, 0, 1, 0, 0, source, 1));
+      end
+    endfunction
+
+    task test_stacks();
+      /* verilator no_inline_task */
+      set_traffic(100, 100, 100);
+      for (int round = 0; round < 3; round++) begin
+        for (int l = 0; l < LANES; l++) stack_document(l, round);
+        wait_idle();
+      end
+      for (int l = 0; l < LANES; l++) split_document(l);
+      wait_idle();
+      check_counters("stacks");
     endtask
 
     // Limits
@@ -1316,6 +1492,11 @@ package nru_bench_pkg;
       expect_fields(tag + 64, KNOWN, NS_BOUND, -1, "element bound at depth 1 again");
       expect_register(REG_STATUS, 32'h00, "STATUS after depth 64 closed");
       check_counters("limits");
+
+      // deep stacks and long prefixes from empty stacks
+      core_reset(200.0);
+      wait_open();
+      test_stacks();
 
       // full table from a cold start
       core_reset(200.0);
@@ -1455,6 +1636,27 @@ package nru_bench_pkg;
       model.errors[2] = 32'hCCC;
       check_counters("after back-to-back writes");
 
+      // the answer of a read cut by a ring reset never shows, not even after a write
+      reg_write(REG_STRINGS + 2, 32'hC0FFEE42);
+      model.strings[2] = 32'hC0FFEE42;
+      reg_read(REG_ID, data);
+      fork
+        own_frame({1'b0, 7'(REG_STRINGS + 2)}, '0, 6, response, data);
+        begin
+          // from the edge after the sixth byte, when the core has read the register
+          repeat (7) @(negedge vif.ring_clk);
+          ring_reset(160.0);
+        end
+      join
+      ring_wait(RING_GAP);
+      own_frame({1'b1, 7'(REG_ID)}, '0, 6, response, data);
+      ring_wait(RING_GAP);
+      own_frame({1'b0, 7'(REG_ID)}, '0, 6, response, data);
+      if (response[3] !== 1'b1 || data === 32'hC0FFEE42)
+        fail($sformatf("after a ring reset and a write the response is %02x with data %08x", response, data));
+      ring_wait(RING_GAP);
+      expect_register(REG_STRINGS + 2, 32'hC0FFEE42, "STRINGS[2] after a ring reset");
+
       // the core in reset answers not ready and drops the request
       reg_read(REG_ID, data);
       fork
@@ -1489,6 +1691,7 @@ package nru_bench_pkg;
       #3.1;
       set_ring_reset(0);
       ring_known = 0;
+      ring_data_known = 0;
       #(length_ns);
       set_ring_reset(1);
     endtask
@@ -1586,7 +1789,7 @@ package nru_bench_pkg;
         fork
           own_frame(write ? {1'b1, 7'(REG_STRINGS)} : {1'b0, 7'(REG_ID)}, 32'h100 + offset, 6, response, data);
           begin
-            @(ring_sixth_byte);
+            repeat (6) @(negedge vif.ring_clk);
             #(20.0 + offset * period_ns);
             set_core_reset(0);
             #160.0;
@@ -1677,6 +1880,8 @@ package nru_bench_pkg;
       $display("%0d strings, %0d results, %0d export words, %0d cycles", strings_accepted,
                results_taken, export_words, cycle);
       $display("FIGURE cycles %0d", cycle);
+      $display("reset release to name_ready: %0d clk edges, %0d releases timed", ready_edges_seen,
+               releases_timed);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors", errors);
       $finish;

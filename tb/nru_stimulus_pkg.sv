@@ -97,6 +97,27 @@ package nru_stimulus_pkg;
     return text;
   endfunction
 
+  // Names with UTF-8 characters of two and three bytes; never a colon
+  function automatic byte_queue_t utf8_text(random_source source, int length);
+    string alphabet = "abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789-._";
+    byte_queue_t text;
+    while (text.size() < length) begin
+      int room = length - text.size();
+      int roll = source.range(0, 2);
+      if (roll == 1 && room >= 2) begin
+        text.push_back(8'(8'hC2 + source.range(0, 29)));
+        text.push_back(8'(8'h80 + source.range(0, 63)));
+      end else if (roll == 2 && room >= 3) begin
+        text.push_back(8'(8'hE1 + source.range(0, 11)));
+        text.push_back(8'(8'h80 + source.range(0, 63)));
+        text.push_back(8'(8'h80 + source.range(0, 63)));
+      end else begin
+        text.push_back(alphabet[source.range(0, alphabet.len() - 1)]);
+      end
+    end
+    return text;
+  endfunction
+
   // One string as beats; noisy beats carry junk past the length, spare lengths and marks
   function automatic beat_queue_t string_beats(int kind, byte_queue_t text, bit start, bit stop,
                                                int gap, int tag, random_source source, bit noisy);
