@@ -283,7 +283,8 @@ A core reset empties the pipeline, the result queues, the binding stacks, the
 pending inserts and the export buffer, clears the registers, and starts the
 sweep. During the reset and the sweep ``name_ready``, ``result_valid`` and
 ``export_valid`` are low. After the sweep the block is open, with no RESUME
-needed. While the core is in reset the ring node answers core register
+needed: ``name_ready`` first rises at the 514th rising edge of ``clk`` after
+``rst_n`` rises, two edges for the reset synchroniser and 512 for the sweep. While the core is in reset the ring node answers core register
 accesses with the "core not ready" flag. The first beat on a lane after a core
 reset starts a new string.
 
