@@ -29,7 +29,7 @@ STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair det
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 .PHONY: all views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
-	gds final check-clock test-check-clock hold-share signoff-inputs
+	gds final check-clock test-check-clock hold-share signoff-inputs scan-check test-scan-check
 all: layout reports check-layout
 
 # Run-time SRAM views
@@ -141,6 +141,43 @@ equivalence: gds
 	@mkdir -p $(EQUIVALENCE)
 	NRU_DEF=$(FINAL).def NRU_OUT=$(EQUIVALENCE)/final.v $(VIEW_RUN) scripts/write_netlist.tcl > $(EQUIVALENCE)/netlist.log 2>&1
 	THREADS=$(THREADS) NRU_VIEWS=$(VIEWS) $(EQUIV_RUN) $(EQUIVALENCE)/final.v $(EQUIVALENCE)/run
+
+# Scan shift flush of the last layout's netlist; the layout is only read, never rebuilt here
+include tools/scan.mk
+SCAN_DEF ?= $(FINAL).def
+SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
+SCAN_NETLIST := $(SCAN_DIR)/final.v
+SCAN_LENGTHS := $(SCAN_DIR)/lengths.txt
+SCAN_BAD := $(SCAN_DIR)/bad
+
+$(SCAN_NETLIST): $(SCAN_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	NRU_DEF=$(SCAN_DEF) NRU_OUT=$@ $(VIEW_RUN) scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || \
+	  (tail -5 $(SCAN_DIR)/netlist.log; rm -f $@; false)
+
+$(SCAN_LENGTHS): $(SCAN_CHAINS) $(SCAN_NETLIST) tb/scan/chain_lengths.py
+	python3 tb/scan/chain_lengths.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $@
+
+# A run passes only on the bench's closing pass line, so a failed build, a crash or a time-out fails
+scan-check: $(SCAN_NETLIST) $(SCAN_LENGTHS) $(SCAN_SRAM_MODEL)
+	@start=$$(date +%s); \
+	($(call scan_simulate,$(SCAN_NETLIST),$(SCAN_DIR),$(SCAN_LENGTHS))) > $(SCAN_DIR)/scan.log 2>&1; \
+	grep -E '^(chain|scan check)' $(SCAN_DIR)/scan.log; \
+	echo "scan check: $$(( $$(date +%s) - start )) s, log in $(SCAN_DIR)/scan.log"; \
+	if ! grep -q '^scan check: pass' $(SCAN_DIR)/scan.log; then tail -5 $(SCAN_DIR)/scan.log; exit 1; fi
+
+# The check must refuse a netlist with chain 12 one flop short and the middle of chain 31 open, and
+# name exactly those two chains
+test-scan-check: $(SCAN_NETLIST) $(SCAN_LENGTHS) $(SCAN_SRAM_MODEL)
+	@mkdir -p $(SCAN_BAD)
+	python3 tb/scan/break_chain.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --bypass 12 --open 31 --out $(SCAN_BAD)/final.v
+	@($(call scan_simulate,$(SCAN_BAD)/final.v,$(SCAN_BAD),$(SCAN_LENGTHS))) > $(SCAN_BAD)/scan.log 2>&1; \
+	grep -E '^chain.*FAIL|^scan check' $(SCAN_BAD)/scan.log; \
+	if grep -q '^scan check: pass' $(SCAN_BAD)/scan.log; then echo "scan check passed a broken netlist"; exit 1; fi; \
+	failed="$$(grep '^chain.*FAIL' $(SCAN_BAD)/scan.log | awk '{printf "%s ", $$2}')"; \
+	if [ "$$failed" != "12 31 " ]; then echo "scan check failed chains '$$failed', not 12 and 31"; exit 1; fi; \
+	echo "scan check: broken netlist refused on chains 12 and 31"
 
 # CI's gate on the last layout at both corners; a failing item passes only where signoff/pending lists it
 flow-gate: gds
