@@ -5,6 +5,7 @@ set build_dir $::env(NRU_BUILD)
 
 # Options that only the installed place-and-route tool takes
 set tree_options {}
+set hold_options {}
 if {[info exists ::env(NRU_TOOL_OPTIONS)]} { source $::env(NRU_TOOL_OPTIONS) }
 
 proc read_views {{corners slow}} {

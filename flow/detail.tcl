@@ -12,7 +12,7 @@ estimate_parasitics -placement
 report_stage 10_legalized
 
 # Buffers that repair put over macros or channels move far when legalized; repair their nets again.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

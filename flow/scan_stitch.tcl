@@ -33,6 +33,15 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Port buffers go beside their pins, inside the core
+proc port_centre {port} {
+    set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
+    set core [[block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [to_dbu 5])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [to_dbu 5])}]
+    list $x $y
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     if {[set net [$iterm getNet]] eq "NULL"} {
@@ -123,7 +132,7 @@ foreach chain $chains {
     [$in_buffer findITerm A] connect $in_net
     set previous [odb::dbNet_create [block] "scan_in_buffered_$index"]
     [$in_buffer findITerm X] connect $previous
-    $in_buffer setLocation {*}[centre [lindex $members 0]]
+    $in_buffer setLocation {*}[port_centre "$scan_in_port\[$index\]"]
     $in_buffer setPlacementStatus PLACED
 
     foreach inst $members {
@@ -146,8 +155,13 @@ foreach chain $chains {
     set out_buffer [odb::dbInst_create [block] $buffer "scan_out_buffer_$index"]
     [$out_buffer findITerm A] connect $previous
     [$out_buffer findITerm X] connect $out_net
-    $out_buffer setLocation {*}[centre [lindex $members end]]
+    $out_buffer setLocation {*}[port_centre "$scan_out_port\[$index\]"]
     $out_buffer setPlacementStatus PLACED
+
+    # Setup repair takes out buffers that it did not insert itself, which left scan_in[28] driving its flop
+    # straight from the port: the port buffers are kept by dont_touch.
+    $in_buffer setDoNotTouch 1
+    $out_buffer setDoNotTouch 1
 
     puts $report "chain $index clock [lindex $domain 0] inverted [lindex $domain 1] length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
     incr index

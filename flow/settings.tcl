@@ -101,10 +101,17 @@ set clock_skew_limit 0.7
 set corners {slow fast}
 
 # Repair
-set setup_margin 0.0
-set hold_margin 0.1
+# Setup margins in ns for what the estimates miss, and slew and load margins in percent of the limits
+set setup_margin 0.1
+# 0.1 ns at both the tree and the global route, padding every end under it, took hold buffers to 2.1% of
+# the cell area. Only ends that miss are padded now, and the ECO repairs hold again on extracted wires.
+set hold_margin 0.05
 set hold_buffer_limit 0.02
-set eco_hold_margin 0.0
+set eco_setup_margin 0.05
+# The ECO's own reroute took up to 0.04 ns off hold at the fast corner.
+set eco_hold_margin 0.05
+set slew_margin 10
+set cap_margin 10
 
 # Global route
 # Capacity held back on each layer for the detailed router; set after placement, since the placer reads it too.
@@ -119,10 +126,18 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# ECO extraction as sign-off does it: the kit's calibre rules, maximum at the slow corner and minimum at the
+# fast one, and sign-off's via resistances in ohms. The platform's rules above read about half the capacitance.
+set calibre_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set extraction_rules_by_corner [dict create slow $calibre_rules.max.calibre fast $calibre_rules.min.calibre]
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # Wire estimates before routing, per um: met2 and met3 for signals, met3 and met4 for clocks.
-# Resistance is the LEF's sheet value over the minimum width; capacitance is the LEF's area and fringe
-# value doubled for neighbours on every track.
+# Resistance is the LEF's sheet value over the minimum width. Signal capacitance is that of sign-off's
+# slow-corner parasitics over nets of 300 um or more on the routed layout (scripts/wire_rc.py), 1.7 times
+# the LEF's area and fringe value doubled, which we used before. The clock keeps that older value, because
+# the tree builder answered the measured 0.35 fF/um with 27 levels and 8 ns of insertion delay in a trial.
 set signal_wire_resistance 0.00089
-set signal_wire_capacitance 0.00018
+set signal_wire_capacitance 0.00031
 set clock_wire_resistance 0.00016
 set clock_wire_capacitance 0.00015
