@@ -201,3 +201,8 @@ signoff: gds
 	$(MAKE) check-layout hold-share equivalence flow-gate THREADS=$(THREADS)
 	$(MAKE) check-clock CLOCK_SPEF=build/signoff/$(TOP)/parasitics THREADS=$(THREADS)
 	$(MAKE) -f tools/sim.mk sim-xcheck
+
+# CI's form of the layout check: a miss passes only where signoff/pending lists it
+check-layout-ci: detail
+	@NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout.log 2>&1; \
+	python3 scripts/pending_gate.py --pending signoff/pending --items 20 $(BUILD)/check_layout.log

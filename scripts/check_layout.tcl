@@ -238,7 +238,7 @@ proc successors {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {$pin eq "A" && [regexp {__(buf|bufinv|clkbuf|dlygate|dlymetal|inv|clkinv)_} [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {__(buf|bufinv|clkbuf|inv|clkinv|dlygate\w+|dlymetal\w+|clkdlybuf\w+|dlybuf\w+)_\d+$} [[$inst getMaster] getName]]} {
                 foreach output {X Y} {
                     if {[set iterm [$inst findITerm $output]] ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
                 }
