@@ -1,0 +1,61 @@
+R04: closing round and the second whole sign-off
+=================================================
+
+The closing round (commits f32d588 and 8cc105e) made the routed ECO time on
+the sign-off's calibre parasitics and via resistances, repair hold and
+removal in the shift and capture modes as well, keep every port buffer, and
+calibrate the placement and global-route wire estimates (0.31 fF/um, measured
+from the sign-off's parasitics by ``scripts/wire_rc.py``). Its trial builds
+are summarised here; the layout below was then rebuilt from commit 18d4f1f and
+signed off whole with ``--record`` (``runs/signoff.csv``).
+
+==============================  ===============  ===============
+item                            R03              R04
+==============================  ===============  ===============
+setup func ss / tt / ff (ns)    -0.635 / +1.81   -0.730 / +1.57
+                                / +2.54          / +2.41
+hold func ss / tt / ff (ns)     +0.03 / -0.018   +0.13 / +0.05
+                                / -0.037         / +0.005
+removal, test modes             -0.712 ns        met
+slew / capacitance pins over    151 / 8          27 / 5
+ports without a buffer          3                0
+clock slew at tt                172 ps           125 ps
+antenna                         0                1 net
+router violations, DRC, LVS     0, 1, pass       0, 0, pass
+hold buffers (own script)       1.86%            1.15%
+clock latency / skew, ss (own)  5.37 / 0.51 ns   6.88 / 0.86 ns
+==============================  ===============  ===============
+
+What passes in R04: lock, design, bench, coverage (100% of lines, 98.4% of
+branches), mutants (28 of 30, 20 of 20), gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power (261 mW at
+tt_025C_1v80), ir (0.63%), drc, lvs, corners, parasitics, clocks, sdc,
+constrained, exceptions and goals (throughput 99.98%, hit latency 11 cycles).
+
+What fails, each listed in ``signoff/pending`` with its figure:
+
+- setup at ss_100C_1v60 in func mode, -0.730 ns at 149 endpoints, from
+  ``u_allocator.s6_new`` to the SRAM address pins. The re-read select of the
+  table's address comes from the front's advance, which depends on the S6
+  hold, so one cycle holds the allocation flop, the hold logic, the select and
+  the wires to all twelve macros. Across the trial builds the worst path moved
+  between this one, the capture registers into S5, and ``export_ready`` into
+  the clock gates of the export words, whose gated clock arrives 2.4 ns before
+  the registers' mean. Registering the re-read select is an RTL change that was
+  not made in this round.
+- slew and capacitance on buffers that the ECO adds and then routes longer
+  than its estimate (27 and 5 pins).
+- one antenna violation on a met4 net into an SRAM address pin, left by the
+  ECO's reroute after antenna repair.
+- the project's own clock check: 6.88 ns insertion delay and 0.86 ns skew at
+  the slow corner (limits 4.5 and 0.7 ns). Calibrating the tree builder's
+  wire estimate to the sign-off's capacitance made the tree deeper and slower
+  (R03: 5.37 ns on the sign-off's mean register arrival). The fast corner
+  passes (2.53 ns, 0.28 ns).
+
+Checks of the project on R04: equivalence of the routed netlist with the RTL
+passes, the scan shift simulation flushes all 32 chains (longest 789), and the
+four-state run leaves no control output unknown after reset. The layout check
+passes all floorplan items (55% target, 56.5% measured on the open area, die
+3,175 by 2,117 um) but its chain trace stops in chain 24 and misses 2,365 scan
+flops, which the scan simulation shows shifting; that trace fault is listed.
