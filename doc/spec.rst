@@ -360,13 +360,15 @@ never holds. The cycles that inserts take are these hold cycles; throughput is
 one string per lane per cycle, less them.
 
 The two groups behind an allocating group, the one whose row is captured and
-the one whose read has been issued, have read their rows before its writes. A pending-insert queue of 16 entries
-(fingerprint, set, way, identifier) keeps each insert for the next two
-advances after its allocation, so that both of these groups see it at their
-own allocation. The window is counted in advances, not cycles, because a hold
-stops those groups with rows read before the write. At most three groups'
-inserts, twelve entries, are ever live, so the queue never fills; the
-testbench asserts this.
+the one whose read has been issued, have read their rows before its writes.
+A pending-insert queue of 16 entries (fingerprint, set, way, identifier)
+keeps each insert for the next two advances after its allocation, so that
+both of these groups see it at their own allocation. The window is counted in
+advances, not cycles, because a hold stops those groups with rows read before
+the write. Because a held group re-reads its row, only the inserts of the last
+two allocating groups are ever live (eight entries at four lanes, six at
+three), so the queue never fills. Assertions in the RTL check this in every
+bench run.
 
 At allocation a string is a hit when its row has its tag in a valid way, when a
 pending entry has its fingerprint, or when a lower lane in the same group has
