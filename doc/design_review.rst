@@ -26,7 +26,8 @@ bench's runs (``tb/``), and runs are recorded in ``runs/``.
      - high
      - Entries are aged in front advances (two after allocation), and the
        group in S5 refreshes its pending compare during every hold. Sixteen
-       entries, at most twelve live.
+       entries, of which the re-read leaves at most two groups' inserts
+       live.
      - Directed cold-start case with one name on lanes 0 and 1 a cycle
        apart, with and without ``export_ready`` low; RTL assertions on the
        queue; the bench's check that no string changes identifier.
