@@ -45,3 +45,14 @@ met3 against 195 and 97 tracks, so the 60 um channels are wide enough and the
 middle channel has half of its tracks free. Not run here: the clock tree
 beyond a first untuned pass, routing, and every sign-off check other than the
 early one.
+
+``r02_congestion.png`` beside this record is the congestion map of this
+placement (demand from net boxes over met1 to met4 supply in 20 um tiles,
+drawn by ``scripts/placement_maps.py``): the hot spots are copy A's capture
+band and the mouths of the channels on the west side of the macro block.
+The worst placed path from the report, abridged::
+
+    stage 10_detail: setup wns 0.825 ns, tns 0.00 ns
+    Startpoint: u_core.g_front[1].u_splitter.u_s1.q[496]$_DFF_P_
+    Endpoint: u_core.g_front[1].u_hash_stage.u_s2.q[341]$_DFF_P_
+    slack (MET) 0.825

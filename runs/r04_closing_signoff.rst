@@ -59,3 +59,10 @@ four-state run leaves no control output unknown after reset. The layout check
 passes all floorplan items (55% target, 56.5% measured on the open area, die
 3,175 by 2,117 um) but its chain trace stops in chain 24 and misses 2,365 scan
 flops, which the scan simulation shows shifting; that trace fault is listed.
+
+For the B-step, ``scripts/bstep_counts.tcl`` on this layout with the
+sign-off's parasitics counts 50 pins whose transition exceeds 0.8 ns at
+ss_100C_1v60 (worst 2.33 ns, the ECO buffers above) and 3 hold endpoints
+within 20 ps of failing at ff_n40C_1v95. The electrical check found no SRAM
+output pin over its Liberty load limit (the 27.6 fF of finding R9); the load
+of each output pin was not printed separately.
