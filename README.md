@@ -20,8 +20,12 @@ Not signed off. The last whole run of the sign-off command (run R04, layout
 built from commit 18d4f1f) ends in SIGNOFF FAIL with three checks failing, all
 listed in [signoff/pending](signoff/pending) with their figures: setup at the
 slow corner, slew and capacitance on a few ECO buffers, and one antenna net.
-The RTL is not frozen yet, because the setup miss wants an RTL change (see
-[runs/r04_closing_signoff.rst](runs/r04_closing_signoff.rst)).
+RTL freeze is declared at commit b9646ee: later RTL changes need a reason
+from a report, a review or a failing test. The first such reason is already
+known: run R04's setup miss asks for the table's re-read select to be
+registered (see [runs/r04_closing_signoff.rst](runs/r04_closing_signoff.rst)).
+At freeze the outline is 3,175.38 by 2,117.12 um (3:2, 6.72 mm2), which gives
+56.5% on the area open to cells at placement.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
