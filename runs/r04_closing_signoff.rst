@@ -66,3 +66,20 @@ ss_100C_1v60 (worst 2.33 ns, the ECO buffers above) and 3 hold endpoints
 within 20 ps of failing at ff_n40C_1v95. The electrical check found no SRAM
 output pin over its Liberty load limit (the 27.6 fF of finding R9); the load
 of each output pin was not printed separately.
+
+Lines of the sign-off report (before the pending list was written)::
+
+    FAIL  antenna      0 of 1 items passed, 159 s
+            fail nets: 1 nets break an antenna rule: net43089 on met4 at
+            u_core.u_table.g_copy[0].g_macro[1].u_sram.u_macro/addr1[1] (ratio 626.00, at most 400.00)
+    FAIL  electrical   19 of 28 items passed, 342 s
+            fail slew/func/ss_100C_1v60: 27 pins over; worst load_slew54589/A 2.326 ns (at most 1.2)
+            fail capacitance/func/ss_100C_1v60: 5 pins over; worst load_slew54579/X 456.2 fF (at most 353.4)
+    FAIL  slack        71 of 72 items passed, 347 s
+            fail setup/func/ss_100C_1v60: -0.72991 ns (at least 0), u_core.u_allocator.s6_new[0]$_DFFE_PP0P_/Q
+            to u_core.u_table.g_copy[0].g_macro[1].u_sram.u_macro/addr0[5]; 149 of 50007 endpoints miss
+    PASS  ir           2 of 2 items passed, 657 s
+    PASS  mutants      2 of 2 items passed, 822 s
+    PASS  lvs          10 of 10 items passed, 990 s
+    PASS  drc          3 of 3 items passed, 1487 s
+    SIGNOFF FAIL nru (not signed off): 26 passed; failed: antenna, slack, electrical
