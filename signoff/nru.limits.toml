@@ -94,3 +94,9 @@ min = 98.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 3,175.38 x 2,117.12 um (3:2), which gives 55% utilization on the area open to cells
+[[goal]]
+figure = "die_area_um2"
+min = 6722000
+max = 6723400
