@@ -14,7 +14,7 @@ module nru_allocator
   input  logic                scan_en,
   input  logic                advance,
   input  logic                restart,
-  // second cycle of S4
+  // capture, the last cycle of S4
   input  logic [LANES-1:0]    capture_lookup,
   input  logic [56*LANES-1:0] capture_fingerprint,
   input  logic [116*LANES-1:0] capture_row,

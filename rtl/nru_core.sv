@@ -230,12 +230,14 @@ module nru_core
                                s3_string_length};
   end
 
-  // S4, capture, S5 and S6 registers per lane
+  // S4, fetch, capture, S5 and S6 registers per lane
   logic [LANES-1:0]        s4_valid;
+  logic [LANES-1:0]        fetch_valid;
   logic [LANES-1:0]        capture_valid;
   logic [LANES-1:0]        s5_valid;
   logic [LANES-1:0]        s6_valid;
   logic [PAYLOAD_BITS-1:0] s4_payload [LANES];
+  logic [PAYLOAD_BITS-1:0] fetch_payload [LANES];
   logic [PAYLOAD_BITS-1:0] capture_payload [LANES];
   logic [PAYLOAD_BITS-1:0] s5_payload [LANES];
   logic [PAYLOAD_BITS-1:0] s6_payload [LANES];
@@ -243,12 +245,14 @@ module nru_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= '0;
+      fetch_valid <= '0;
       capture_valid <= '0;
       s5_valid <= '0;
       s6_valid <= '0;
     end else if (advance) begin
       s4_valid <= s3_valid;
-      capture_valid <= s4_valid;
+      fetch_valid <= s4_valid;
+      capture_valid <= fetch_valid;
       s5_valid <= capture_valid;
       s6_valid <= s5_valid;
     end
@@ -267,11 +271,21 @@ module nru_core
 
     nru_stage_register #(
       .WIDTH(PAYLOAD_BITS)
-    ) u_capture (
+    ) u_fetch (
       .clk    (clk),
       .scan_en(scan_en),
       .enable (advance && s4_valid[lane]),
       .d      (s4_payload[lane]),
+      .q      (fetch_payload[lane])
+    );
+
+    nru_stage_register #(
+      .WIDTH(PAYLOAD_BITS)
+    ) u_capture (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .enable (advance && fetch_valid[lane]),
+      .d      (fetch_payload[lane]),
       .q      (capture_payload[lane])
     );
 
@@ -342,12 +356,14 @@ module nru_core
   );
 
   assign front_empty = input_empty && s1_valid == '0 && s2_valid == '0 && s3_valid == '0 &&
-                       s4_valid == '0 && capture_valid == '0 && s5_valid == '0 &&
+                       s4_valid == '0 && fetch_valid == '0 && capture_valid == '0 && s5_valid == '0 &&
                        s6_valid == '0;
 
   // Payload fields by stage
   logic [LANES-1:0]     s4_lookup;
   logic [9*LANES-1:0]   s4_set;
+  logic [LANES-1:0]     fetch_lookup;
+  logic [9*LANES-1:0]   fetch_set;
   logic [LANES-1:0]     capture_lookup;
   logic [56*LANES-1:0]  capture_fingerprint;
   logic [LANES-1:0]     s5_lookup;
@@ -368,6 +384,8 @@ module nru_core
   for (genvar lane = 0; lane < LANES; lane++) begin : g_field
     logic        s4_last;
     logic        s4_too_long;
+    logic        fetch_last;
+    logic        fetch_too_long;
     logic        capture_last;
     logic        capture_too_long;
     logic        s5_last;
@@ -376,6 +394,11 @@ module nru_core
     assign s4_too_long = s4_payload[lane][TOO_LONG_BIT];
     assign s4_lookup[lane] = s4_valid[lane] && s4_last && !s4_too_long;
     assign s4_set[9*lane +: 9] = s4_payload[lane][PAYLOAD_BITS-56 +: 9];
+
+    assign fetch_last = fetch_payload[lane][LAST_BIT];
+    assign fetch_too_long = fetch_payload[lane][TOO_LONG_BIT];
+    assign fetch_lookup[lane] = fetch_valid[lane] && fetch_last && !fetch_too_long;
+    assign fetch_set[9*lane +: 9] = fetch_payload[lane][PAYLOAD_BITS-56 +: 9];
 
     assign capture_fingerprint[56*lane +: 56] = capture_payload[lane][PAYLOAD_BITS-1 -: 56];
     assign capture_last = capture_payload[lane][LAST_BIT];
@@ -411,6 +434,8 @@ module nru_core
     .s3_set      (s3_set),
     .s4_lookup   (s4_lookup),
     .s4_set      (s4_set),
+    .fetch_lookup(fetch_lookup),
+    .fetch_set   (fetch_set),
     .capture_row (capture_row),
     .insert_write(insert_write),
     .insert_set  (insert_set),

@@ -1,8 +1,9 @@
 // Inserts allocated but possibly not yet in the rows that the groups behind
 // have read. Each advance fills one slot with the allocating group's new
-// strings and empties the slot filled two advances before, so an entry is
-// seen by the two groups that follow its own. Slots rotate by advance, not by
-// push, which gives every entry its age without a counter.
+// strings and empties the slot filled three advances before, so an entry is
+// seen by the three groups that follow its own (in S5, capture and fetch at
+// its allocation). Slots rotate by advance, not by push, which gives every
+// entry its age without a counter.
 module nru_pending_queue
   import nru_pkg::*;
 #(
@@ -25,7 +26,7 @@ module nru_pending_queue
 );
 
   localparam int SLOTS = PENDING_ENTRIES / 4;
-  localparam int WINDOW = 2;
+  localparam int WINDOW = 3;
   localparam int POINTER_BITS = $clog2(SLOTS);
   localparam int ENTRY_BITS = 56 + 1 + 10;
 
@@ -115,7 +116,9 @@ module nru_pending_queue
   end
 
   // Invariants
-  logic [$clog2(PENDING_ENTRIES+1)-1:0] live_entries;
+  localparam int COUNT_BITS = $clog2(PENDING_ENTRIES + 1);
+
+  logic [COUNT_BITS-1:0] live_entries;
 
   always_comb begin
     live_entries = '0;
@@ -133,7 +136,7 @@ module nru_pending_queue
 
   pending_live_limit: assert property (
     @(posedge clk) disable iff (!rst_n)
-    live_entries <= 12
+    live_entries <= COUNT_BITS'(WINDOW * LANES)
   );
 
 endmodule
