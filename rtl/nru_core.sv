@@ -492,6 +492,7 @@ module nru_core
   logic         reserve_request;
   logic [5:0]   reserve_words;
   logic         reserve_granted;
+  logic         write_request;
   logic         write_valid;
   logic [127:0] write_data;
 
@@ -522,6 +523,7 @@ module nru_core
     .reserve_request(reserve_request),
     .reserve_words  (reserve_words),
     .reserve_granted(reserve_granted),
+    .write_request  (write_request),
     .write_valid    (write_valid),
     .write_data     (write_data),
     .busy           (insert_busy)
@@ -532,10 +534,10 @@ module nru_core
   ) u_export_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .reserve_request(reserve_request),
     .reserve_words  (reserve_words),
     .reserve_granted(reserve_granted),
+    .write_request  (write_request),
     .write_valid    (write_valid),
     .write_data     (write_data),
     .export_valid   (export_valid),

@@ -35,6 +35,7 @@ module nru_insert_engine #(
   output logic                 reserve_request,
   output logic [5:0]           reserve_words,
   input  logic                 reserve_granted,
+  output logic                 write_request,
   output logic                 write_valid,
   output logic [127:0]         write_data,
   output logic                 busy
@@ -154,6 +155,8 @@ module nru_insert_engine #(
   end
 
   // Word register in front of the buffer
+  assign write_request = word_go;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
