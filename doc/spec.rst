@@ -310,7 +310,7 @@ S0       input buffer of two groups; a group is the beats accepted in one cycle
 S1       colon search, split, local name shifted to byte 0, tails zeroed
 S2       beat digests of the main string and of the prefix
 S3       chaining and final round, ``fp`` of the main string and prefix
-S4       two cycles: the SRAM latches the set index, then its data is captured
+S4       three cycles: set index into the pin registers, SRAM read, capture
 S5       tag compare per way, compare with the pending inserts, lane compares
 S6       allocation: identifiers, ways, pending entries; holds while inserting
 S7       binding stack: resolve, push, unwind
@@ -319,9 +319,9 @@ S9       transport across the macro block
 S10      result queue at the east edge, result register
 =======  ====================================================================
 
-Every stage is one cycle except S4, which takes two, so a beat accepted in
-cycle 0 reaches the result register in cycle 11 when no insert holds it, one
-cycle inside the limit of 12.
+Every stage is one cycle except S4, which takes three (we call them S4,
+fetch and capture), so a beat accepted in cycle 0 reaches the result register
+in cycle 12 when no insert holds it. That is the limit of 12.
 
 ``name_ready`` comes from a register. A lane is ready when the input buffer
 will have a free group, the lane holds a credit for its result queue, and the
@@ -341,34 +341,52 @@ lanes 0 and 1 on ports 0 and 1 of its macros, and copy B lanes 2 and 3 (with
 three lanes, port 1 of copy B is idle). An
 insert writes one way of one set in both copies in one cycle on port 0.
 
-A read is issued at every clock edge for the group that is in S4 during the
-next cycle: at an advance for the group entering S4, and during a hold for the
-group already there. Data is captured only when the group moves on, so it
-always comes from a read issued in the last cycle. The read of a lane on port
-0 is not issued in a cycle in which that port writes.
+Every macro input (address, chip select, write enable and write data) is
+driven straight from a register of its own, placed beside its macro, so that
+the long wires to the macros and the logic that chooses their inputs never
+share a cycle. The write masks are tied to all four bytes. At every clock edge
+the registers load what their macro must take at the next edge: the table
+write asked for in this cycle if there is one, and otherwise the read of the
+group that is in S4 after this edge. So the macros read a group's row at the
+edge after it entered S4, and they read it again at every edge while the group
+is held there. A write asked for in one cycle reaches the macros at the end of
+the next cycle. Port 0 reads nothing at an edge at which it writes, and port 1
+skips those edges as well, because a read of the row being written gives no
+defined data.
+
+The row is on the macro outputs in the group's first cycle in fetch. If the
+front advances at the end of that cycle, the capture register takes the row
+from the macros. If the front holds, a register beside the macros takes it at
+the end of that cycle, because the macros go on to read the group behind, and
+the capture register takes the row from there when the group moves on. Either
+way a group captures the row read at the edge where it left S4.
 
 A group with new strings holds in S6 while its inserts are written, taking
 the bytes from its own S6 registers and from the lane's staging. The insert
 engine first waits until the export buffer has room for all the group's new
 strings. Then, for ``k`` new strings of total cost ``C`` (the sum of
-``1 + ceil(n/16)``), it writes the table entries in the first ``k`` cycles and
-the export words one a cycle in the first ``C`` cycles, and releases the group
-after ``max(C, k+1)`` cycles. The extra cycle matters only for a lone new
-empty string. Every hold therefore ends with a cycle in which port 0 is free,
-so the group in S4 re-reads its row after the last write. A group of hits
-never holds. The cycles that inserts take are these hold cycles; throughput is
-one string per lane per cycle, less them.
+``1 + ceil(n/16)``), it asks for the table writes in the first ``k`` cycles and
+sends the export words one a cycle in the first ``C`` cycles, and releases the
+group after ``max(C, k+1)`` cycles. The extra cycle matters only for a lone
+new empty string. The last table write reaches the macros at the end of hold
+cycle ``k+1`` at the latest, and no write is asked for in the last hold cycle,
+so the read that the group in S4 captures, at the edge where the front
+advances, comes after the last write and has its port to itself. For example,
+one new 20-byte name (``k`` = 1, ``C`` = 3) asks for its table write in hold
+cycle 1, which lands at the end of hold cycle 2. The group is released after
+3 cycles, and the group in S4 is read at the end of the cycle that follows. A
+group of hits never holds. The cycles that inserts take are these hold cycles;
+throughput is one string per lane per cycle, less them.
 
-The two groups behind an allocating group, the one whose row is captured and
-the one whose read has been issued, have read their rows before its writes.
-A pending-insert queue of 16 entries (fingerprint, set, way, identifier)
-keeps each insert for the next two advances after its allocation, so that
-both of these groups see it at their own allocation. The window is counted in
-advances, not cycles, because a hold stops those groups with rows read before
-the write. Because a held group re-reads its row, only the inserts of the last
-two allocating groups are ever live (eight entries at four lanes, six at
-three), so the queue never fills. Assertions in the RTL check this in every
-bench run.
+The three groups behind an allocating group, in S5, capture and fetch, have
+read their rows before its writes landed. A pending-insert queue of 16 entries
+(fingerprint, set, way, identifier) keeps each insert for the next three
+advances after its allocation, so that all three groups see it at their own
+allocation. The window is counted in advances, not cycles, because a hold
+stops those groups with rows read before the write. Because a held group in S4
+reads its row again, only the inserts of the last three allocating groups are
+ever live (nine entries at three lanes, twelve at four), so the queue never
+fills. Assertions in the RTL check this in every bench run.
 
 At allocation a string is a hit when its row has its tag in a valid way, when a
 pending entry has its fingerprint, or when a lower lane in the same group has
