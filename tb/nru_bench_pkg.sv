@@ -67,6 +67,8 @@ package nru_bench_pkg;
     bit     result_block [LANES];
     int     export_percent = 100;
     bit     export_block = 0;
+    int     export_period = 0;
+    int     export_high = 0;
     bit     next_result_ready [LANES];
     bit     next_export_ready = 0;
 
@@ -311,7 +313,8 @@ package nru_bench_pkg;
         end
         next_result_ready[l] = !result_block[l] && source.chance(result_percent[l]);
       end
-      next_export_ready = !export_block && source.chance(export_percent);
+      if (export_period > 0) next_export_ready = !export_block && cycle % export_period < export_high;
+      else next_export_ready = !export_block && source.chance(export_percent);
     endfunction
 
     function void drive_core();
@@ -935,6 +938,167 @@ package nru_bench_pkg;
       foreach (element_names[i]) if (i < 8) for (int l = 0; l < LANES; l++) send(l, 0, element_names[i]);
     endtask
 
+    // Registered table pins, fetch cycle and pending window
+
+    // First set at or after start with no way in use
+    function int empty_set(int start);
+      /* verilator no_inline_task */
+      for (int s = start; s < start + TABLE_SETS; s++)
+        if (model.set_used[s % TABLE_SETS] == 0) return s % TABLE_SETS;
+      return start;
+    endfunction
+
+    // A set with one way left, then two new strings of it d cycles apart on lanes 0
+    // and 1, and a hit on the set's first string. In variant 1 a new 128-byte URI ends
+    // in the first string's group, so that group holds 11 cycles instead of 2. In
+    // variant 2 a new name on the last lane is one group ahead of the second string, so
+    // the second string compares with the pending inserts again while that group holds.
+    // At d = 3 the second string is in fetch while the first is written.
+    task window_cases();
+      /* verilator no_inline_task */
+      byte_queue_t known, first, second;
+      byte_queue_t others [$];
+      int tag = 6000;
+      int set = 260;
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int d = 0; d <= 10; d++) begin
+          int base = tag + 100 * variant + 10 * d;
+          int lead = (variant == 1) ? 3 : 0;
+          set = empty_set(set + 1);
+          known = string_in_set("WindowKnown", set);
+          send_bytes(LANES - 1, 1, known, 0, 0, 0, base);
+          wait_idle();
+          first = string_in_set("WindowFirst", set);
+          second = string_in_set("WindowSecond", set);
+          others.delete();
+          if (variant == 1) fresh_strings($sformatf("urn:window:%0d:", d), 128, 4, others);
+          if (variant == 2) fresh_strings($sformatf("WindowOther%0d_", d), 32, 4, others);
+          while (others.size() > 1 && fingerprint(others[0]) % TABLE_SETS == set) void'(others.pop_front());
+          if (variant == 1) send_bytes(LANES - 1, 3, others[0], 1, 1, 0, base + 1);
+          if (variant == 2) send_bytes(LANES - 1, 1, others[0], 0, 0, (d > 0) ? d - 1 : 0, base + 1);
+          send_bytes(0, 1, first, 0, 0, lead, base + 2);
+          send_bytes(1, 1, second, 0, 0, lead + d, base + 3);
+          send_bytes(LANES - 1, 1, known, 0, 0, (variant == 2) ? 0 : d, base + 4);
+          wait_idle();
+          send_bytes(0, 1, second, 0, 0, 0, base + 5);
+          send_bytes(1, 1, first, 0, 0, 0, base + 6);
+          wait_idle();
+          if (variant > 0) expect_fields(base + 1, NEW, NS_NONE, 0, $sformatf("other new string, d = %0d", d));
+          expect_fields(base + 2, NEW, NS_NONE, 0, $sformatf("first string of set %0d, d = %0d", set, d));
+          expect_fields(base + 3, NOT_INTERNED, NS_NONE, 0, $sformatf("second string of set %0d, d = %0d", set, d));
+          expect_fields(base + 4, KNOWN, NS_NONE, 0, $sformatf("hit on set %0d, d = %0d", set, d));
+          expect_fields(base + 5, NOT_INTERNED, NS_NONE, 0, $sformatf("second string again, d = %0d", d));
+          expect_fields(base + 6, KNOWN, NS_NONE, 0, $sformatf("first string again, d = %0d", d));
+          if (result_of(base + 6)[9:0] != result_of(base + 2)[9:0])
+            fail($sformatf("first string of set %0d changed identifier, d = %0d", set, d));
+        end
+      end
+    endtask
+
+    // New strings of the given lengths in one group, none for a negative length, and a
+    // check from STALL that the front held max(w + C, k + 1) cycles for them, w being
+    // the cycles that export room takes. A length of 0 is the empty URI.
+    task expect_hold(int lengths [LANES], int wait_cycles, string what);
+      /* verilator no_inline_task */
+      bit [31:0] stall_start, stall_end;
+      int cost = 0;
+      int count = 0;
+      int expected;
+      reg_read(REG_STALL, stall_start);
+      for (int l = 0; l < LANES; l++) begin
+        byte_queue_t list [$];
+        byte_queue_t empty;
+        if (lengths[l] > 0) begin
+          fresh_strings($sformatf("h%0d", l), lengths[l], 1, list);
+          send_bytes(l, 1, list[0]);
+        end else if (lengths[l] == 0) begin
+          send_bytes(l, 3, empty, 1, 1);
+        end
+        if (lengths[l] >= 0) begin
+          cost += insert_cost(lengths[l]);
+          count++;
+        end
+      end
+      expected = (wait_cycles + cost > count + 1) ? wait_cycles + cost : count + 1;
+      wait_results();
+      reg_read(REG_STALL, stall_end);
+      if (stall_end - stall_start != expected)
+        fail($sformatf("%s: the front held %0d cycles, expected %0d", what, stall_end - stall_start, expected));
+    endtask
+
+    task wait_results(int timeout = 4000);
+      /* verilator no_inline_task */
+      longint deadline = cycle + timeout;
+      while (!(lanes_empty() && results_done()) && cycle < deadline) @(negedge vif.clk);
+      if (!lanes_empty() || !results_done()) fail("results still missing");
+      repeat (4) @(negedge vif.clk);
+    endtask
+
+    // Hold lengths with the export buffer empty (w = 0), then with the buffer nearly
+    // full, where room is granted a cycle late (w = 1) while the table write goes
+    // ahead. There a lone new empty string holds 2 cycles, not w + max(C, k + 1) = 3,
+    // and a lone 4-byte name 3 cycles, which shows that w was 1.
+    task hold_cases();
+      /* verilator no_inline_task */
+      int none [LANES];
+      int lengths [LANES];
+      byte_queue_t names [$];
+      foreach (none[l]) none[l] = -1;
+
+      core_reset(200.0);
+      wait_open();
+      set_traffic(100, 100, 100);
+      lengths = none;
+      lengths[0] = 0;
+      expect_hold(lengths, 0, "lone new empty string");
+      lengths[0] = 20;
+      expect_hold(lengths, 0, "lone new 20-byte name");
+      lengths[0] = 4;
+      expect_hold(lengths, 0, "lone new 4-byte name");
+      lengths = none;
+      lengths[1] = 16;
+      expect_hold(lengths, 0, "lone new 16-byte name on lane 1");
+      foreach (lengths[l]) lengths[l] = 4;
+      expect_hold(lengths, 0, "new 4-byte names on every lane");
+      foreach (lengths[l]) lengths[l] = (l % 3 == 0) ? 32 : (l % 3 == 1) ? 17 : 5;
+      expect_hold(lengths, 0, "new names of 32, 17 and 5 bytes");
+      wait_idle();
+
+      core_reset(200.0);
+      wait_open();
+      set_traffic(100, 100, 100);
+      export_block = 1;
+      fresh_strings("FillName", 32, 166, names);
+      foreach (names[i]) send_bytes(i % LANES, 1, names[i]);
+      wait_results(8000);
+      lengths = none;
+      lengths[0] = 0;
+      expect_hold(lengths, 1, "lone new empty string with the export buffer nearly full");
+      lengths[0] = 4;
+      expect_hold(lengths, 1, "lone new 4-byte name with the export buffer nearly full");
+      export_block = 0;
+      wait_idle();
+    endtask
+
+    // Export words under fixed export_ready patterns, against the four-word queue at
+    // the port and the two words in flight from the macros
+    task export_pattern_cases();
+      /* verilator no_inline_task */
+      int periods [6] = '{2, 3, 4, 5, 7, 9};
+      int highs [6] = '{1, 1, 3, 1, 2, 8};
+      byte_queue_t names [$];
+      set_traffic(100, 100, 100);
+      foreach (periods[p]) begin
+        names.delete();
+        fresh_strings($sformatf("Pattern%0d_", p), 32, 40, names);
+        export_period = periods[p];
+        export_high = highs[p];
+        foreach (names[i]) send_bytes(i % LANES, i % 2, names[i]);
+        wait_idle();
+      end
+      export_period = 0;
+    endtask
+
     task test_directed();
       /* verilator no_inline_task */
       byte_queue_t names [$];
@@ -1061,6 +1225,10 @@ package nru_bench_pkg;
       if (send_queue[0].size() < 40) fail("lane 0 went on with its result queue full");
       result_block[0] = 0;
       wait_idle();
+
+      window_cases();
+      export_pattern_cases();
+      hold_cases();
       check_counters("directed");
     endtask
 
