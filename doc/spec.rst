@@ -362,13 +362,14 @@ the capture register takes the row from there when the group moves on. Either
 way a group captures the row read at the edge where it left S4.
 
 A group with new strings holds in S6 while its inserts are written, taking
-the bytes from its own S6 registers and from the lane's staging. The insert
-engine first waits until the export buffer has room for all the group's new
-strings. Then, for ``k`` new strings of total cost ``C`` (the sum of
-``1 + ceil(n/16)``), it asks for the table writes in the first ``k`` cycles and
-sends the export words one a cycle in the first ``C`` cycles, and releases the
-group after ``max(C, k+1)`` cycles. The extra cycle matters only for a lone
-new empty string. The last table write reaches the macros at the end of hold
+the bytes from its own S6 registers and from the lane's staging. For ``k``
+new strings of total cost ``C`` (the sum of ``1 + ceil(n/16)``), the insert
+engine asks for the table writes in the first ``k`` cycles of the hold. It
+sends the export words one a cycle once the export buffer has granted room for
+all the group's new strings, which takes ``w`` cycles (0 when the buffer has
+room), and releases the group after ``max(w + C, k+1)`` cycles. With room at
+once that is ``max(C, k+1)``, and the extra cycle matters only for a lone new
+empty string. The last table write reaches the macros at the end of hold
 cycle ``k+1`` at the latest, and no write is asked for in the last hold cycle,
 so the read that the group in S4 captures, at the edge where the front
 advances, comes after the last write and has its port to itself. For example,
@@ -379,8 +380,9 @@ group of hits never holds. The cycles that inserts take are these hold cycles;
 throughput is one string per lane per cycle, less them.
 
 The three groups behind an allocating group, in S5, capture and fetch, have
-read their rows before its writes landed. A pending-insert queue of 16 entries
-(fingerprint, set, way, identifier) keeps each insert for the next three
+read their rows before its writes landed. A pending-insert queue of four
+slots, each with one entry a lane (fingerprint, set, way, identifier), so 12
+entries at three lanes and 16 at four, keeps each insert for the next three
 advances after its allocation, so that all three groups see it at their own
 allocation. The window is counted in advances, not cycles, because a hold
 stops those groups with rows read before the write. Because a held group in S4
