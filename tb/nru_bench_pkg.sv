@@ -1004,6 +1004,50 @@ package nru_bench_pkg;
       expect_fields(tag + 23, -1, NS_NONE, 0, "unprefixed attribute");
       expect_fields(tag + 24, -1, NS_NONE, 0, "colon at byte 0 without a declaration");
 
+      // p bound to A at depth 1 and to B at depth 2, nesting to depth 66 and back
+      tag = 2100;
+      send(1, 2, "p", 1, 0);
+      send(1, 3, "urn:depth:a", 0, 0, 0, tag);
+      send(1, 0, "Outer");
+      send(1, 2, "p", 1, 0);
+      send(1, 3, "urn:depth:b", 0, 0, 0, tag + 1);
+      send(1, 0, "p:Inner", 0, 0, 0, tag + 2);
+      for (int depth = 3; depth <= 66; depth++) begin
+        send(1, 0, "p:Nest", 1, 0, 0, tag + 100 + depth);
+        if (depth >= 63) begin
+          send(1, 1, "p:level", 0, 0, 0, tag + 200 + depth);
+          send(1, 1, "level", 0, 0, 0, tag + 300 + depth);
+        end
+      end
+      wait_idle();
+      expect_register(REG_STATUS, 32'h20, "STATUS with lane 1 at depth 66");
+      for (int depth = 66; depth >= 3; depth--) begin
+        send(1, 0, "p:Nest", 0, 1, 0, tag + 400 + depth);
+        if (depth == 64) send(1, 1, "p:level", 0, 0, 0, tag + 500);
+      end
+      send(1, 0, "p:x", 1, 0, 0, tag + 501);
+      send(1, 0, "p:x", 0, 1);
+      send(1, 0, "p:Inner", 0, 1, 0, tag + 502);
+      send(1, 1, "p:back", 0, 0, 0, tag + 503);
+      send(1, 0, "Outer", 0, 1);
+      wait_idle();
+      expect_register(REG_STATUS, 32'h00, "STATUS after depth 66 closed");
+      for (int depth = 3; depth <= 66; depth++) begin
+        int status = (depth > 63) ? NS_UNRESOLVED : NS_BOUND;
+        int id = (depth > 63) ? 0 : int'(result_of(tag + 1)[9:0]);
+        expect_fields(tag + 100 + depth, -1, status, id, $sformatf("start tag at depth %0d", depth));
+        expect_fields(tag + 400 + depth, -1, status, id, $sformatf("end tag at depth %0d", depth));
+        if (depth >= 63) begin
+          expect_fields(tag + 200 + depth, -1, status, id, $sformatf("prefixed attribute at depth %0d", depth));
+          expect_fields(tag + 300 + depth, -1, (depth > 63) ? NS_UNRESOLVED : NS_NONE, 0,
+                        $sformatf("unprefixed attribute at depth %0d", depth));
+        end
+      end
+      expect_fields(tag + 500, -1, NS_BOUND, result_of(tag + 1)[9:0], "attribute at depth 63 after the overflow");
+      expect_fields(tag + 501, -1, NS_BOUND, result_of(tag + 1)[9:0], "p:x at depth 3 after depth 66");
+      expect_fields(tag + 502, -1, NS_BOUND, result_of(tag + 1)[9:0], "end tag at depth 2");
+      expect_fields(tag + 503, -1, NS_BOUND, result_of(tag)[9:0], "p at depth 1 again");
+
       // all-new 32-byte names and 128-byte URIs
       fresh_strings("BurstName", 32, 160, names);
       fresh_strings("http://example.org/burst/", 128, 48, uris);
