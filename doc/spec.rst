@@ -269,6 +269,31 @@ on the same lane. Because the host resumes the block itself after reading the
 last old export, it knows that every later identifier belongs to the new
 table.
 
+The clear keeps to a fixed count of rising ``clk`` edges, so the host can tell
+from the ports when RESUME will be taken. The core takes a write of CONTROL at
+the third rising edge of ``clk`` after the rising edge of ``ring_clk`` that
+samples the sixth byte of the frame (two edges in the synchroniser and one in
+the register file). When the two edges nearly coincide, the synchroniser may
+add one edge. We count from these edges:
+
+=====  ====================================================================
+edge   meaning
+=====  ====================================================================
+c      the core takes CLEAR
+r      the last beat in the pipeline reaches its result queue; for a result
+       that finds its queue empty, ``result_valid`` rises at r
+s      the later of c+2 and r+1
+=====  ====================================================================
+
+``name_ready`` falls at edge c+1 on every lane without an open string, so a
+beat offered for edge c+1 is still accepted. The sweep starts at edge s and
+the wait at edge s+512. A RESUME that the core takes at edge s+512 or later
+opens the block, and ``name_ready`` rises at the next edge. If the export
+buffer still holds words then, the RESUME is kept, and ``name_ready`` rises at
+the edge after the one at which the host takes the last word. A RESUME taken
+before edge s+512 is ignored. For example, a clear of an idle block sweeps
+from edge c+2, and RESUME is taken from edge c+514 on.
+
 Resets
 ------
 

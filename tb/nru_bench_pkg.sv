@@ -77,12 +77,15 @@ package nru_bench_pkg;
 
     typedef struct {
       longint accepted;
+      longint shown;
       int     tag;
       bit     seen;
     } pending_t;
 
     pending_t     pending [LANE_SLOTS][$];
     bit [27:0]    captured [int];
+    longint       accepted_at [int];
+    longint       shown_at [int];
     int           identifier_of [string];
     bit           closed_expected [LANES];
     bit           after_prefix [LANES];
@@ -100,6 +103,12 @@ package nru_bench_pkg;
     longint       strings_accepted = 0;
     longint       results_taken = 0;
     longint       export_words = 0;
+
+    // edges seen at the ports, numbered as the samples count them
+    bit           ready_watch = 0;
+    bit           ready_seen = 0;
+    longint       ready_rise_edge = -1;
+    longint       export_taken_edge = -1;
 
     // workload figures
     bit           throughput_on = 0;
@@ -138,6 +147,7 @@ package nru_bench_pkg;
         void'(model.add_string(lane, beat.kind, assembly[lane], assembly_beats[lane],
                                assembly_start[lane], assembly_stop[lane]));
         entry.accepted = cycle;
+        entry.shown = -1;
         entry.tag = beat.tag;
         entry.seen = 0;
         pending[lane].push_back(entry);
@@ -170,7 +180,11 @@ package nru_bench_pkg;
         fail($sformatf("lane %0d result %07x (%s), expected %07x (%s) for string %s",
                        lane, data, describe(data), expected.result, describe(expected.result),
                        expected.text));
-      if (entry.tag != 0) captured[entry.tag] = data;
+      if (entry.tag != 0) begin
+        captured[entry.tag] = data;
+        accepted_at[entry.tag] = entry.accepted;
+        shown_at[entry.tag] = entry.shown;
+      end
       if (data[23:22] <= 1) begin
         // the same bytes in more beats are another string
         key = $sformatf("%0d:%0d:%s", expected.epoch, expected.beats, expected.text);
@@ -232,6 +246,13 @@ package nru_bench_pkg;
         end
       end
 
+      // first rise of name_ready once a test arms the watch
+      if (ready_watch && vif.rst_n === 1'b1 && vif.name_ready !== '0 && !ready_seen) begin
+        ready_rise_edge = cycle - 1;
+        ready_watch = 0;
+      end
+      ready_seen = (vif.name_ready !== '0);
+
       if (vif.rst_n === 1'b1 && !sweeping) begin
         // stability of offered results and exports
         for (int l = 0; l < LANES; l++) begin
@@ -257,6 +278,7 @@ package nru_bench_pkg;
           if (vif.result_valid[l] === 1'b1) begin
             if (pending[l].size() > 0 && !pending[l][0].seen) begin
               pending[l][0].seen = 1;
+              pending[l][0].shown = cycle - 1;
               // result_valid rose at the edge before this sample
               if (latency_on && pending[l][0].accepted >= latency_from &&
                   cycle - 1 - pending[l][0].accepted > latency_max)
@@ -276,6 +298,7 @@ package nru_bench_pkg;
         if (vif.export_valid === 1'b1) begin
           if (vif.export_ready === 1'b1) begin
             take_export(vif.export_data, vif.export_header, vif.export_last);
+            export_taken_edge = cycle;
             progress = 1;
           end else begin
             held_export = 1;
@@ -654,6 +677,64 @@ package nru_bench_pkg;
         end
       end
       fail($sformatf("register %02x never reached %08x under mask %08x", index, want, mask));
+    endtask
+
+    // Register writes timed against clk
+
+    realtime clock_origin = 0;
+    longint  clock_origin_edge = 0;
+    realtime clock_period = 0;
+    realtime ring_fall_origin = 0;
+    realtime ring_rise_delay = 0;
+    realtime ring_period = 0;
+
+    task measure_clocks();
+      /* verilator no_inline_task */
+      @(posedge vif.clk);
+      clock_origin = $realtime;
+      clock_origin_edge = cycle;
+      @(posedge vif.clk);
+      clock_period = $realtime - clock_origin;
+      @(negedge vif.ring_clk);
+      ring_fall_origin = $realtime;
+      @(posedge vif.ring_clk);
+      ring_rise_delay = $realtime - ring_fall_origin;
+      @(negedge vif.ring_clk);
+      ring_period = $realtime - ring_fall_origin;
+    endtask
+
+    function realtime ring_fall_after(realtime earliest);
+      /* verilator no_inline_task */
+      return ring_fall_origin + $ceil((earliest - ring_fall_origin) / ring_period) * ring_period;
+    endfunction
+
+    // Edge at which the core takes a write whose byte 0 goes out at the falling ring_clk
+    // edge start: the third clk edge after the ring edge that samples byte 5. A ring edge
+    // within 0.3 ns of a clk edge may or may not make that clk edge, so it gives -1.
+    function longint write_taken_edge(realtime start);
+      /* verilator no_inline_task */
+      realtime sampled = start + 5 * ring_period + ring_rise_delay;
+      longint passed = longint'($floor((sampled - clock_origin) / clock_period));
+      realtime lead = sampled - (clock_origin + passed * clock_period);
+      if (lead < 0.3 || clock_period - lead < 0.3) return -1;
+      return clock_origin_edge + passed + 3;
+    endfunction
+
+    // First usable ring slot at or after a time
+    function realtime write_slot(realtime earliest);
+      /* verilator no_inline_task */
+      realtime start = ring_fall_after(earliest);
+      while (write_taken_edge(start) < 0) start += ring_period;
+      return start;
+    endfunction
+
+    task write_at(realtime start, int index, bit [31:0] value);
+      /* verilator no_inline_task */
+      bit [7:0] response;
+      bit [31:0] data;
+      if ($realtime > start - ring_period - 0.5) fail("a timed register write missed its ring slot");
+      while ($realtime < start - ring_period - 0.5) @(negedge vif.ring_clk);
+      own_frame({1'b1, 7'(index)}, value, 6, response, data);
     endtask
 
     // Stimulus helpers
@@ -1157,6 +1238,196 @@ package nru_bench_pkg;
       end
     endtask
 
+    // Timed clears
+
+    // RESUME in the ring slot start, which the core takes at edge taken. name_ready must
+    // rise at the next edge, or with export words held back at the edge after the host
+    // takes the last word.
+    task resume_at(realtime start, longint taken, bit words_held);
+      /* verilator no_inline_task */
+      longint expected;
+      fork
+        write_at(start, REG_CONTROL, 32'h2);
+        begin
+          while (cycle < taken) @(negedge vif.clk);
+          if (!words_held) for (int l = 0; l < LANES; l++) closed_expected[l] = 0;
+        end
+      join
+      if (words_held) begin
+        cycles(40);
+        if (!ready_watch)
+          fail($sformatf("the block opened at edge %0d with words in the export buffer", ready_rise_edge));
+        export_block = 0;
+        while (model.exports.size() > 0) @(negedge vif.clk);
+        for (int l = 0; l < LANES; l++) closed_expected[l] = 0;
+        expected = export_taken_edge + 1;
+      end else begin
+        expected = taken + 1;
+      end
+      while (cycle < expected + 2) @(negedge vif.clk);
+      ready_watch = 0;
+      if (ready_rise_edge != expected)
+        fail($sformatf("name_ready rose at edge %0d, expected %0d (RESUME taken at edge %0d)",
+                       ready_rise_edge, expected, taken));
+    endtask
+
+    // A RESUME taken offset edges from the first edge of the wait. One taken before it
+    // must be ignored, and a second one then opens the block.
+    task resume_timed(realtime start, longint taken, int offset, bit words_held);
+      /* verilator no_inline_task */
+      if (offset >= 0) begin
+        resume_at(start, taken, words_held);
+        return;
+      end
+      write_at(start, REG_CONTROL, 32'h2);
+      cycles(40);
+      if (!ready_watch)
+        fail($sformatf("the block opened at edge %0d on a RESUME taken at edge %0d, %0d before the wait",
+                       ready_rise_edge, taken, -offset));
+      expect_register(REG_STATUS, 32'h4, "STATUS after a RESUME taken before the wait");
+      start = write_slot($realtime + 40 * clock_period);
+      resume_at(start, write_taken_edge(start), words_held);
+    endtask
+
+    // The drain ends on a URI that lane 0 holds back to a planned edge, so that the wait
+    // begins offset edges before the core takes RESUME
+    task drained_clear(int offset, bit words_held, int tag);
+      /* verilator no_inline_task */
+      byte_queue_t uri = to_bytes("urn:clear:timed");
+      byte_queue_t names [$];
+      bit [31:0] seen;
+      realtime start;
+      longint clear_taken, taken, last_edge;
+      int latency;
+
+      // hit latency of lane 0, with the URI known
+      set_traffic(100, 100, 100);
+      send(0, 0, "Timed");
+      send_bytes(0, 3, uri);
+      wait_idle();
+      send(0, 0, "Timed", 0, 0, 0, tag);
+      wait_idle();
+      latency = int'(shown_at[tag] - accepted_at[tag]);
+
+      if (words_held) begin
+        fresh_strings("HeldWord", 20, 2 * LANES, names);
+        export_block = 1;
+        foreach (names[i]) send_bytes(i % LANES, 0, names[i]);
+        wait_sent();
+      end
+
+      // lane 0 opens a declaration. The core takes CLEAR at edge clear_taken, lane 1 still
+      // gets a beat in at the next edge, and lane 2 is closed from the one after.
+      send(0, 2, "t", 1, 0);
+      wait_sent();
+      cycles(20);
+      measure_clocks();
+      start = write_slot($realtime + 40 * clock_period);
+      clear_taken = write_taken_edge(start);
+      fork
+        write_at(start, REG_CONTROL, 32'h1);
+        begin
+          while (cycle < clear_taken - 1) @(negedge vif.clk);
+          send(1, 0, "Timed", 0, 0, 0, tag + 5);
+          @(negedge vif.clk);
+          closed_expected[2] = 1;
+          send(2, 0, "Closed", 0, 0, 0, tag + 3);
+          @(negedge vif.clk);
+          closed_expected[1] = 1;
+          send(1, 0, "Closed", 0, 0, 0, tag + 2);
+        end
+      join
+      poll_register(REG_STATUS, 32'h2, 32'h2, 40, seen);
+      ready_rise_edge = -1;
+      ready_watch = 1;
+
+      // wait from edge last_edge + latency + 513, and RESUME at edge taken
+      start = write_slot($realtime + (latency + 600) * clock_period);
+      taken = write_taken_edge(start);
+      last_edge = taken - offset - SWEEP_CYCLES - 1 - latency;
+      $display("timed clear: clk %0.3f ns, ring %0.3f ns, hit latency %0d, last beat at edge %0d, RESUME at edge %0d",
+               clock_period, ring_period, latency, last_edge, taken);
+      fork
+        begin
+          while (cycle < last_edge - 2) @(negedge vif.clk);
+          send_bytes(0, 3, uri, 0, 0, 0, tag + 10);
+          while (cycle <= last_edge) @(negedge vif.clk);
+          closed_expected[0] = 1;
+          send(0, 0, "Closed", 0, 0, 0, tag + 1);
+          model.clear();
+        end
+        resume_timed(start, taken, offset, words_held);
+      join
+
+      wait_idle();
+      if (accepted_at[tag + 10] != last_edge || shown_at[tag + 10] != last_edge + latency)
+        fail($sformatf("the drain's last beat was taken at edge %0d and shown at %0d, planned %0d and %0d",
+                       accepted_at[tag + 10], shown_at[tag + 10], last_edge, last_edge + latency));
+      if (accepted_at[tag + 5] != clear_taken + 1)
+        fail($sformatf("a beat offered for the edge after the CLEAR at edge %0d was taken at edge %0d",
+                       clear_taken, accepted_at[tag + 5]));
+      expect_fields(tag + 10, KNOWN, NS_NONE, 0, "URI that ended the drain");
+      expect_fields(tag + 1, NEW, NS_NONE, 0, "first string after a timed clear");
+      if (result_of(tag + 1)[9:0] != 1) fail("the first string after a timed clear is not identifier 1");
+      expect_register(REG_STATUS, 0, "STATUS after a timed clear");
+    endtask
+
+    // Nothing in flight: the core takes CLEAR at edge c and the wait begins at edge c + 514.
+    // Ring slots come every 4.32 clk cycles, so a RESUME taken at a given distance from the
+    // CLEAR is not always possible: an early one is taken as close before the wait as the
+    // slots allow.
+    task idle_clear(int offset, int tag);
+      /* verilator no_inline_task */
+      realtime clear_start, resume_start;
+      longint clear_taken, resume_taken;
+      int planned = offset;
+      bit found = 0;
+
+      set_traffic(100, 100, 100);
+      wait_idle();
+      measure_clocks();
+      for (; planned >= offset - 8 && !found; planned -= (offset < 0) ? 1 : 100) begin
+        clear_start = write_slot($realtime + 40 * clock_period);
+        for (int i = 0; i < 100 && !found; i++) begin
+          clear_taken = write_taken_edge(clear_start);
+          resume_start = ring_fall_after(clear_start + (SWEEP_CYCLES + planned - 8) * clock_period);
+          for (int j = 0; j < 8 && !found; j++) begin
+            resume_taken = write_taken_edge(resume_start);
+            if (clear_taken >= 0 && resume_taken == clear_taken + SWEEP_CYCLES + 2 + planned) found = 1;
+            else resume_start += ring_period;
+          end
+          if (!found) clear_start += ring_period;
+        end
+      end
+      if (!found) begin
+        fail("no ring slots give a RESUME at the planned edge of an idle clear");
+        return;
+      end
+      planned = int'(resume_taken - clear_taken) - SWEEP_CYCLES - 2;
+      $display("idle timed clear: CLEAR at edge %0d, RESUME at edge %0d, %0d from the wait", clear_taken,
+               resume_taken, planned);
+
+      ready_rise_edge = -1;
+      fork
+        write_at(clear_start, REG_CONTROL, 32'h1);
+        begin
+          while (cycle < clear_taken + 2) @(negedge vif.clk);
+          ready_watch = 1;
+          model.clear();
+          for (int l = 0; l < LANES; l++) begin
+            closed_expected[l] = 1;
+            send(l, 0, "Closed", 0, 0, 0, tag + 1 + l);
+          end
+        end
+      join
+      resume_timed(resume_start, resume_taken, planned, 0);
+
+      wait_idle();
+      expect_fields(tag + 1, NEW, NS_NONE, 0, "first string after an idle timed clear");
+      if (result_of(tag + 1)[9:0] != 1) fail("the first string after an idle timed clear is not identifier 1");
+      expect_register(REG_STATUS, 0, "STATUS after an idle timed clear");
+    endtask
+
     task test_clear();
       /* verilator no_inline_task */
       byte_queue_t names [$];
@@ -1278,6 +1549,13 @@ package nru_bench_pkg;
       send(2, 0, "Envelope", 0, 0, 0, tag + 30);
       wait_idle();
       expect_fields(tag + 30, NEW, NS_NONE, 0, "string after an idle clear");
+
+      // RESUME one edge before the wait and at its first edge, after a drain that ends on
+      // lane 0 and after an idle one
+      drained_clear(-1, 0, 3100);
+      drained_clear(0, 1, 3200);
+      idle_clear(-1, 3300);
+      idle_clear(0, 3400);
 
       set_traffic(90, 90, 90);
       random_traffic(400, 0);
