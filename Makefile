@@ -25,6 +25,8 @@ export NRU_VIEWS := $(VIEWS)
 export NRU_BUILD := $(LAYOUT)
 export NRU_NETLIST := $(NETLIST)
 
+# Scripts that a stage sources besides its own
+STAGE_INPUTS_cts := flow/trunk.tcl
 STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail cts grt drt fill eco
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
@@ -56,7 +58,7 @@ define stage_rule
 $(1): $(if $(3),$(3),synth)
 	@$$(RUN) $$(LAYOUT)/$(2)_$(1).stamp $$(LAYOUT)/$(2)_$(1).out $$(LAYOUT)/$(2)_$(1).odb \
 	  "$$(PNR_RUN) -log $$(LAYOUT)/$(2)_$(1).log flow/$(1).tcl" \
-	  flow/$(1).tcl $$(SETTINGS) $$(CONSTRAINTS) \
+	  flow/$(1).tcl $$(SETTINGS) $$(CONSTRAINTS) $$(STAGE_INPUTS_$(1)) \
 	  $(if $(3),$$(LAYOUT)/$(4)_$(3).stamp,$$(SYNTH_DIR)/synth.stamp)
 endef
 $(foreach index,$(STAGE_NUMBERS),$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(index),$(if $(filter 1,$(index)),,$(word $(shell expr $(index) - 1),$(STAGES))),$(shell expr $(index) - 1))))

@@ -70,8 +70,9 @@ Pins
 Name pins lie on the west edge in three bands, one for each lane, lane 0 to
 the north, so that each lane's input registers sit next to its pins. Result
 pins are on the east edge, export pins on the north edge, and the ring, scan
-and test pins on the south edge. ``clk`` and ``rst_n`` are at the southwest
-corner. Pins use met2 (vertical edges) and met3 (horizontal edges).
+and test pins on the south edge. ``rst_n`` is at the southwest corner, and
+``clk`` on the north edge 1,550 um from the west corner (see Clocks). Pins use
+met2 (vertical edges) and met3 (horizontal edges).
 
 Timing budgets
 --------------
@@ -84,7 +85,7 @@ input to register              9.259 - 4.2 - 0.28 = 4.78 ns
 register to result port        9.259 - 3.7 - 0.28 = 5.28 ns
 register to export port        9.259 - 5.0 - 0.28 = 3.98 ns
 SRAM read to capture flop      data after the falling edge (4.63 ns) plus 0.53 ns, 10% derated, leaves about 3.6 ns
-latency                        11 cycles, limit 12
+latency                        12 cycles, limit 12
 insert cost                    1 + ceil(n/16) cycles a new string, at least k + 1 for k new strings
 throughput                     at least 98% of one string a lane a cycle, less the insert cycles
 =============================  ==========================================
@@ -98,15 +99,65 @@ held stable by the handshake.
 Clocks
 ------
 
-``clk`` enters at the southwest corner. A trunk of clock buffers runs from
-there to the middle of the register and macro sinks, and the tree is built
-below it. The 24 SRAM clock pins are balanced with the registers, not on a
-tree of their own. Insertion delay must stay within 4.5 ns and skew within
-0.7 ns over every sink, SRAM pins included, which ``scripts/check_clock.tcl``
-measures at each corner, since the sign-off's own figures leave the SRAM pins
-out. Clock gates (``sky130_fd_sc_hd__sdlclkp``) sit behind the
-``clock_gate`` wrapper on the stage data registers, the staging and the
-binding-stack entries.
+``clk`` has about 26,700 register clock pins and the 24 SRAM clock pins. Four
+in five of them lie in the lane region, the 825 um west of the macro block, and
+the rest in the capture bands, along the north strip (the back stages and the
+transport across the block) and in the east strip (the result queues). The
+farthest sinks are 5.2 mm of Manhattan distance from the southwest corner,
+but only 3.2 mm from the north edge 1,550 um from the west corner, so ``clk``
+enters there. The remaining reach sets the trunk.
+
+At ss_100C_1v60 a clock wire costs 0.33 fF/um (measured on the sign-off's
+parasitics with ``scripts/wire_rc.py``). Its resistance, 0.16 ohm/um on met4,
+gives only about 25 ps of RC over a millimetre, so the stage delay is the
+driver's and the trunk needs no wider rule. For one stage driving ``s`` um of
+wire and the next stage's input, the Liberty tables give:
+
+========================  ==========  ==========  ==========  ============
+cell                      ``s`` (um)  load (pF)   delay (ns)  ns per mm
+========================  ==========  ==========  ==========  ============
+clkbuf_16                 600         0.21        0.53        0.88
+clkbuf_16                 900         0.31        0.61        0.68
+clkinv_16                 600         0.24        0.34        0.56
+clkinv_16                 900         0.34        0.41        0.45
+clkinv_16                 1,150       0.42        0.47        0.41
+========================  ==========  ==========  ==========  ============
+
+An inverter stage is half as slow as a buffer, whose two internal stages both
+pay. So the trunk is made of ``clkinv_16`` spaced at most 1,150 um apart, with
+an even number in each chain so that the taps keep the clock's polarity. Its
+slew stays under 0.45 ns at ss, inside the 0.8 ns of the B-step. 3.2 mm then
+takes four inverters and about 1.9 ns, with the root buffer beside the pin.
+That leaves about 2.6 ns of the 4.5 ns limit for the levels under a tap: the
+tap's own tree, the clock gate, and the gated tree.
+
+The trunk is placed before the tree (``flow/trunk.tcl``), from positions found
+by query on the floorplan:
+
+- a 3 x 5 grid of taps over the lane region, four taps along the north strip,
+  two in the east strip, and one on each row of capture bands inside the
+  macro block;
+- a root ``clkbuf_16`` for each group of taps below the pin, and one chain of
+  inverters from it to each tap, along the north strip and then down;
+- every register, clock gate and SRAM clock pin on the clock net goes to its
+  nearest tap.
+
+A clock gate whose registers spread wider than 120 um is copied, one copy for
+each 120 um square that holds its registers, and every gate stands at the
+middle of its registers. The gated clock then needs a short tree, and the
+gate takes its clock from the same tap as the registers around it, so gated
+and free registers arrive together. (With one gate per register group, as the
+tree builder left them, the export words' gates were clocked 2.4 ns before
+the registers' mean.) The tree builder then makes the gated trees, and then
+the trees under the taps, which count the time behind each gate. Chains whose
+latest sink is early get delay cells in front of their first inverter, a cell
+a round, until each tap's latest sink is within 60 ps of the latest of all.
+
+Insertion delay must stay within 4.5 ns and skew within 0.7 ns over every
+sink, SRAM pins included, which ``scripts/check_clock.tcl`` measures at each
+corner, since the sign-off's own figures leave the SRAM pins out. Clock gates
+(``sky130_fd_sc_hd__sdlclkp``) sit behind the ``clock_gate`` wrapper on the
+stage data registers, the staging and the binding-stack entries.
 
 Power grid
 ----------

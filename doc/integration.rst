@@ -9,9 +9,11 @@ around it must provide and what it may rely on. Ports and protocols are in
 Clocks and resets
 -----------------
 
-``clk`` (108 MHz) and ``rst_n`` enter at the southwest corner, beside the
-chip's clock generator. ``clk`` drives a trunk to the middle of the register
-and macro sinks, and the block's own tree below it. ``ring_clk`` (25 MHz) is
+``clk`` (108 MHz) enters on the north edge, 1,550 um from the west corner,
+where the block's farthest clock sink is least far, and ``rst_n`` at the
+southwest corner. ``clk`` drives a trunk of inverter chains to taps over the
+lane region and the macro block, and the block's own tree below them
+(:doc:`floorplan`, Clocks). ``ring_clk`` (25 MHz) is
 asynchronous to ``clk`` and drives only the ring node and the synchronisers on
 the ring side. The two clocks need no phase relation.
 

@@ -31,9 +31,12 @@ proc result_ports {lane} {
 }
 set lanes [llength [ports name_valid*]]
 
-# Clock and reset at the southwest corner
+# Reset at the southwest corner. The clock enters at the middle of the west edge, beside most of its
+# sinks (doc/floorplan.rst, Clocks).
 set corner_top 60
 set_io_pin_constraint -pin_names $corner_pins -region left:20-$corner_top
+set clock_pin_y [expr {($die_y1 + $die_y2) / 2}]
+set_io_pin_constraint -pin_names $clock_pin -region [format "left:%.0f-%.0f" [expr {$clock_pin_y - 3}] [expr {$clock_pin_y + 3}]]
 
 # Lane bands, lane 0 northmost, on both the west (names) and east (results) edges
 set band_height [expr {($die_y2 - $die_y1) / $lanes}]

@@ -57,7 +57,8 @@ set sram_top_offset 0.8
 # Pins
 set pin_hor_layer met3
 set pin_ver_layer met2
-set corner_pins {clk rst_n}
+set corner_pins {rst_n}
+set clock_pin clk
 
 # Power grid
 # met5 straps follow the chip grid: horizontal, 3.2 um wide, a VDD and a VSS strap every 55.2 um.
@@ -88,7 +89,22 @@ set clock_layers met3-met4
 
 # Clock tree
 # Inverters take a quarter of a nanosecond off the slow corner's insertion delay against buffers alone.
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_trunk_head sky130_fd_sc_hd__clkinv_16
+set clock_trunk_stage sky130_fd_sc_hd__clkinv_16
+set clock_stage_spacing 1300
+set clock_band_reach 80
+set clock_gate_reach 120
+# Delay cells for the early taps, with their delay in ns at the slow corner on a short net, longest first
+set clock_delay_cells {
+    {sky130_fd_sc_hd__clkdlybuf4s50_2 1.00} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.70}
+    {sky130_fd_sc_hd__clkbuf_4 0.38} {sky130_fd_sc_hd__clkbuf_2 0.30}
+}
+set clock_pad_tolerance 0.06
+# Each round adds one delay cell a chain, of at most this share of the delay still missing.
+set clock_pad_share 0.75
+set clock_pad_rounds 8
+set clock_gate_master sky130_fd_sc_hd__sdlclkp*
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_cluster_size 64
 set clock_cluster_diameter 200
@@ -140,4 +156,4 @@ set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set signal_wire_resistance 0.00089
 set signal_wire_capacitance 0.00031
 set clock_wire_resistance 0.00016
-set clock_wire_capacitance 0.00015
+set clock_wire_capacitance 0.00033

@@ -186,9 +186,13 @@ foreach bterm [$block getBTerms] {
     set where [side $bterm]
     regexp {^([a-z_]+)(?:\[(\d+)\])?$} $name -> base bit
     switch -glob $base {
-        clk - rst_n {
+        rst_n {
             lassign [box_um [$bterm getBBox]] x1 y1
             set ok [expr {$where in {west south} && $x1 + $y1 <= 150}]
+        }
+        clk {
+            lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
+            set ok [expr {$where eq "west" && abs(($y1 + $y2) / 2 - ($die_y1 + $die_y2) / 2) <= 10}]
         }
         name_* { set ok [expr {$where eq "west"}] }
         result_* { set ok [expr {$where eq "east"}] }
