@@ -71,7 +71,7 @@ Name pins lie on the west edge in three bands, one for each lane, lane 0 to
 the north, so that each lane's input registers sit next to its pins. Result
 pins are on the east edge, export pins on the north edge, and the ring, scan
 and test pins on the south edge. ``rst_n`` is at the southwest corner, and
-``clk`` on the north edge 1,550 um from the west corner (see Clocks). Pins use
+``clk`` at the middle of the west edge (see Clocks). Pins use
 met2 (vertical edges) and met3 (horizontal edges).
 
 Timing budgets
@@ -102,10 +102,14 @@ Clocks
 ``clk`` has about 26,700 register clock pins and the 24 SRAM clock pins. Four
 in five of them lie in the lane region, the 825 um west of the macro block, and
 the rest in the capture bands, along the north strip (the back stages and the
-transport across the block) and in the east strip (the result queues). The
-farthest sinks are 5.2 mm of Manhattan distance from the southwest corner,
-but only 3.2 mm from the north edge 1,550 um from the west corner, so ``clk``
-enters there. The remaining reach sets the trunk.
+transport across the block) and in the east strip (the result queues). From
+the southwest corner the farthest sinks are 5.2 mm away (Manhattan), and from
+the middle of the north edge the lane region's south end is 3.2 mm away, with
+2,000 registers for every tap there. ``clk`` therefore enters at the middle of
+the west edge, beside the lane region: there the lane taps are at most 1.5 mm
+away and the farthest taps, in the east strip and the north strip's east end,
+about 3.9 mm. Those far taps serve a few hundred registers each, so their
+shallower trees make up for part of the longer trunk.
 
 At ss_100C_1v60 a clock wire costs 0.33 fF/um (measured on the sign-off's
 parasitics with ``scripts/wire_rc.py``). Its resistance, 0.16 ohm/um on met4,
@@ -121,26 +125,29 @@ clkbuf_16                 900         0.31        0.61        0.68
 clkinv_16                 600         0.24        0.34        0.56
 clkinv_16                 900         0.34        0.41        0.45
 clkinv_16                 1,150       0.42        0.47        0.41
+clkinv_16                 1,300       0.47        0.50        0.39
 ========================  ==========  ==========  ==========  ============
 
 An inverter stage is half as slow as a buffer, whose two internal stages both
-pay. So the trunk is made of ``clkinv_16`` spaced at most 1,150 um apart, with
+pay. So the trunk is made of ``clkinv_16`` spaced at most 1,300 um apart, with
 an even number in each chain so that the taps keep the clock's polarity. Its
-slew stays under 0.45 ns at ss, inside the 0.8 ns of the B-step. 3.2 mm then
-takes four inverters and about 1.9 ns, with the root buffer beside the pin.
-That leaves about 2.6 ns of the 4.5 ns limit for the levels under a tap: the
+slew stays near 0.5 ns at ss, inside the 0.8 ns of the B-step. The 3.9 mm to
+a far tap takes four inverters and about 2.0 ns, with the buffers at the pin.
+That leaves about 2 ns of the 4.5 ns limit for the levels under a tap: the
 tap's own tree, the clock gate, and the gated tree.
 
 The trunk is placed before the tree (``flow/trunk.tcl``), from positions found
 by query on the floorplan:
 
 - a 3 x 5 grid of taps over the lane region, four taps along the north strip,
-  two in the east strip, and one on each row of capture bands inside the
-  macro block;
-- a root ``clkbuf_16`` for each group of taps below the pin, and one chain of
-  inverters from it to each tap, along the north strip and then down;
-- every register, clock gate and SRAM clock pin on the clock net goes to its
-  nearest tap.
+  two in the east strip, one on each row of capture bands inside the macro
+  block, and one for the SRAM clock pins of each macro column, in the middle
+  channel, since those pins have no gate behind them and would come early on
+  a tap shared with gated registers;
+- one ``clkbuf_16`` at the pin, which drives a ``clkbuf_4`` root for each
+  chain, and from each root a chain of inverters up or down the lane region's
+  west side to the tap's row and then across to the tap;
+- every register and clock gate on the clock net goes to its nearest tap.
 
 A clock gate whose registers spread wider than 120 um is copied, one copy for
 each 120 um square that holds its registers, and every gate stands at the

@@ -9,9 +9,9 @@ around it must provide and what it may rely on. Ports and protocols are in
 Clocks and resets
 -----------------
 
-``clk`` (108 MHz) enters on the north edge, 1,550 um from the west corner,
-where the block's farthest clock sink is least far, and ``rst_n`` at the
-southwest corner. ``clk`` drives a trunk of inverter chains to taps over the
+``clk`` (108 MHz) enters at the middle of the west edge, beside the lane
+region that holds four in five of its sinks, and ``rst_n`` at the southwest
+corner. ``clk`` drives a trunk of inverter chains to taps over the
 lane region and the macro block, and the block's own tree below them
 (:doc:`floorplan`, Clocks). ``ring_clk`` (25 MHz) is
 asynchronous to ``clk`` and drives only the ring node and the synchronisers on

@@ -89,6 +89,7 @@ set clock_layers met3-met4
 
 # Clock tree
 # Inverters take a quarter of a nanosecond off the slow corner's insertion delay against buffers alone.
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_trunk_head sky130_fd_sc_hd__clkinv_16
 set clock_trunk_stage sky130_fd_sc_hd__clkinv_16

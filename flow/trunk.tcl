@@ -2,6 +2,9 @@
 # tree builder makes the levels under the taps. doc/floorplan.rst derives the taps, stage spacing and cells.
 
 source $build_dir/plan.tcl
+
+# New nets take names apart from their drivers' instance names: a net named like an instance lost its
+# parasitics in the sign-off's timing, which then read the trunk as unloaded.
 set db_master [ord::get_db]
 set clock_port_net [[[block] findBTerm clk] getNet]
 lassign $plan_core core_x1 core_y1 core_x2 core_y2
@@ -84,7 +87,7 @@ foreach gate [[block] getInsts] {
         } else {
             set copy [odb::dbInst_create [block] [$gate getMaster] clock_gate_copy_$gate_copies]
             foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-            set copy_net [odb::dbNet_create [block] clock_gate_copy_$gate_copies]
+            set copy_net [odb::dbNet_create [block] clock_gate_copy_${gate_copies}_gclk]
             $copy_net setSigType CLOCK
             [$copy findITerm GCLK] connect $copy_net
             foreach iterm $iterms {
@@ -122,13 +125,23 @@ foreach iterm [$clock_port_net getITerms] {
     dict lappend sinks_by_tap $best $iterm
 }
 
+# One buffer at the pin drives the chains' roots, so that the port sees a single load.
+set pin_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
+set port_buffer [odb::dbInst_create [block] [$db_master findMaster $clock_port_buffer] clock_trunk_port]
+$port_buffer setLocation [to_dbu [expr {max([to_um [$pin_box xMax]], $core_x1) + 2.0}]] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+[$port_buffer findITerm A] connect $clock_port_net
+set clock_port_net [odb::dbNet_create [block] clock_trunk_port_out]
+$clock_port_net setSigType CLOCK
+[$port_buffer findITerm X] connect $clock_port_net
+
 # Each chain has a root buffer of its own beside the pin, so that the delay cells in front of one chain
 # leave the others' timing alone.
 set pin_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {max([to_um [$pin_box xMax]], $core_x1) + 2.0}]
 set root_y [expr {([to_um [$pin_box yMin]] + [to_um [$pin_box yMax]]) / 2}]
-set trunk_insts {}
-set trunk_nets {}
+set trunk_insts [list $port_buffer]
+set trunk_nets [list $clock_port_net]
 
 # Chains: the path runs up or down the lane region's west side to the tap's row, then across to the tap,
 # along the north strip or a row of capture bands. Every chain has an even number of inverters, so the
@@ -149,7 +162,7 @@ foreach tap $taps {
     $root setLocation [to_dbu $root_x] [to_dbu $root_y]
     $root setPlacementStatus PLACED
     [$root findITerm A] connect $clock_port_net
-    set driver_net [odb::dbNet_create [block] clock_trunk_root_$name]
+    set driver_net [odb::dbNet_create [block] clock_trunk_root_${name}_out]
     $driver_net setSigType CLOCK
     [$root findITerm X] connect $driver_net
     lappend trunk_insts $root
@@ -177,7 +190,7 @@ foreach tap $taps {
         [$inst findITerm A] connect $driver_net
         if {$stage > 0} { lappend trunk_nets $driver_net }
         if {$stage == 0} { dict set chain_heads $name $inst }
-        set driver_net [odb::dbNet_create [block] clock_trunk_${name}_$stage]
+        set driver_net [odb::dbNet_create [block] clock_trunk_${name}_${stage}_out]
         $driver_net setSigType CLOCK
         [$inst findITerm Y] connect $driver_net
         lappend trunk_insts $inst
@@ -268,7 +281,7 @@ proc pad_taps {windows target} {
         $pad setLocation $x $y
         $pad setPlacementStatus PLACED
         [$pad findITerm A] connect $net
-        set pad_net [odb::dbNet_create [block] clock_trunk_pad_$::pad_count]
+        set pad_net [odb::dbNet_create [block] clock_trunk_pad_${::pad_count}_out]
         $pad_net setSigType CLOCK
         [$pad findITerm X] connect $pad_net
         $input disconnect
