@@ -73,17 +73,21 @@ reports: detail
 	@for stamp in $$(ls $(LAYOUT)/*_*.stamp | sort -V); do printf '%-16s %s\n' $$(basename $$stamp .stamp) "$$(sed -n 2p $$stamp)"; done > $(LAYOUT)/reports/stages.txt
 	@grep -h '^stage' $$(ls $(LAYOUT)/*_*.out | sort -V) >> $(LAYOUT)/reports/stages.txt
 
-# Floorplan and scan targets on the placed layout
+# Floorplan and scan targets on the placed layout; CHECK_DEF=$(FINAL).def traces the chains of the last one
+CHECK_DEF ?= $(LAYOUT)/10_detail.def
 check-layout: detail
-	NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl
+	NRU_DEF=$(CHECK_DEF) NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl
 
-# The check must fail on a layout that misses the targets
+# The check must fail on a layout that misses the targets, and its chain trace must see the open chain,
+# the inverted link and the stray flop, and the wire on met5
+BAD_LAYOUT_ITEMS := routing/layers scan/chains scan/coverage scan/ends
 test-check-layout:
 	@if NRU_DEF=tests/cases/check_layout_bad.def $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout_bad.log 2>&1; then \
-	  echo "check_layout passed a bad layout"; exit 1; \
-	else \
-	  grep -c FAIL $(BUILD)/check_layout_bad.log | xargs -I{} echo "check_layout: bad layout refused with {} failures"; \
-	fi
+	  echo "check_layout passed a bad layout"; exit 1; fi
+	@for item in $(BAD_LAYOUT_ITEMS); do \
+	  grep -q "^FAIL  $$item:" $(BUILD)/check_layout_bad.log || { echo "check_layout: no failure of $$item on the bad layout"; exit 1; }; \
+	done
+	@grep -c '^FAIL' $(BUILD)/check_layout_bad.log | xargs -I{} echo "check_layout: bad layout refused with {} failures"
 
 # Constraints and taps on the placed layout
 early: detail

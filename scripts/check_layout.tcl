@@ -209,44 +209,77 @@ verdict [expr {[llength $misplaced] == 0}] pins/sides "[llength $misplaced] misp
 verdict $layers_ok pins/layers "signal pins on met1 to met4 only"
 
 # Signal wires below met5, supply alone on met5
+# The wire is read with a decoder, since a routed dbWire gives no shape list in Tcl.
 set high_signals 0
+set top_layer [[ord::get_db_tech] findLayer met5]
+set decoder [odb::dbWireDecoder]
+set segment_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} { incr high_signals; break }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in $segment_ops && [$decoder getLayer] eq $top_layer} { incr high_signals; break }
     }
 }
 verdict [expr {$high_signals == 0}] routing/layers "$high_signals signal nets with met5 wires"
 
-# Scan chains, traced from each scan input through buffers and flip-flops
+# Scan chains, traced from each scan input through buffers, inverters and scan flip-flops. Repair and
+# hold fixing pick any drive or delay cell (bufbuf, dlygate, clkinv and so on), so repeaters are told by
+# their Liberty function rather than by name, and the trace counts inversions on the way.
+read_liberty $slow_lib
+set repeaters [dict create]
+foreach cell [get_lib_cells */*] {
+    if {[$cell is_buffer]} { dict set repeaters [get_name $cell] 0 }
+    if {[$cell is_inverter]} { dict set repeaters [get_name $cell] 1 }
+}
+
+proc repeater_pins {inst} {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input $iterm }
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    list $input $output
+}
+
+# Scan data pins and scan output ports reached from a net, each marked when an odd number of inverters lies on the way
 proc successors {net} {
     set found {}
-    set nets [list $net]
+    set queue [list [list $net 0]]
     set seen [dict create]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
         foreach bterm [$net getBTerms] {
-            if {[string match "$::scan_out_port*" [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+            if {[string match "$::scan_out_port*" [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD"} {
-                lappend found [list flop $inst]
-            } elseif {$pin eq "A" && [regexp {__(buf|bufinv|clkbuf|inv|clkinv|dlygate\w+|dlymetal\w+|clkdlybuf\w+|dlybuf\w+)_\d+$} [[$inst getMaster] getName]]} {
-                foreach output {X Y} {
-                    if {[set iterm [$inst findITerm $output]] ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst $inverted]
+            } elseif {[dict exists $::repeaters $master]} {
+                set output [lindex [repeater_pins $inst] 1]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$inverted ^ [dict get $::repeaters $master]}]]
                 }
             }
         }
     }
     return $found
 }
+proc describe {link} {
+    lassign $link kind object inverted
+    set name [expr {$kind eq "flop" ? [$object getName] : $object}]
+    expr {$inverted ? "$name (inverted)" : $name}
+}
+
+# Clock port of a register, back through repeaters and clock gates
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -255,30 +288,45 @@ proc clock_port {inst} {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq "NULL"} break
         set cell [$driver getInst]
-        set input [expr {[string match *clkp_* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-        if {[set pin [$cell findITerm $input]] eq "NULL"} break
+        if {[dict exists $::repeaters [[$cell getMaster] getName]]} {
+            set pin [lindex [repeater_pins $cell] 0]
+        } elseif {[set pin [$cell findITerm CLK]] eq "NULL"} {
+            break
+        }
+        if {$pin eq "NULL"} break
         set net [$pin getNet]
     }
     return unknown
 }
+
 set chains 0
+set scan_inputs 0
 set longest 0
 set chain_faults {}
 set chained [dict create]
 foreach bterm [$block getBTerms] {
     if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} continue
+    incr scan_inputs
     set net [$bterm getNet]
     set length 0
     set clocks {}
-    set last ""
+    set last "its input"
+    set ended 0
     while {$net ne "NULL" && $length <= 5000} {
         set next [successors $net]
         if {[llength $next] != 1} {
-            if {$length > 0 || [llength $next] > 1} { lappend chain_faults "chain $index forks or stops after [expr {$last eq "" ? "its input" : $last}]" }
+            set targets [expr {[llength $next] ? "forks to [join [lmap link [lrange $next 0 2] { describe $link }] {, }]" : "stops"}]
+            lappend chain_faults "chain $index $targets after $last"
             break
         }
-        lassign [lindex $next 0] kind object
-        if {$kind eq "port"} break
+        set link [lindex $next 0]
+        lassign $link kind object inverted
+        if {$inverted} { lappend chain_faults "chain $index reaches [describe $link] after $last" }
+        if {$kind eq "port"} {
+            if {$object ne "$scan_out_port\[$index\]"} { lappend chain_faults "chain $index ends on $object" }
+            set ended 1
+            break
+        }
         incr length
         set last [$object getName]
         if {[dict exists $chained $last]} { lappend chain_faults "$last twice in the chains"; break }
@@ -286,7 +334,10 @@ foreach bterm [$block getBTerms] {
         lappend clocks [clock_port $object]
         set net [[$object findITerm Q] getNet]
     }
-    if {$length == 0} continue
+    if {$length == 0} {
+        if {$ended} { lappend chain_faults "chain $index holds no scan flip-flop" }
+        continue
+    }
     incr chains
     set longest [expr {max($longest, $length)}]
     if {[string match $sync_first_stage $last]} { lappend chain_faults "chain $index ends on $last" }
@@ -299,7 +350,7 @@ set unchained 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} { incr unchained }
 }
-verdict [expr {$chains >= 1 && $chains <= 32}] scan/chains "$chains chains (at most 32)"
+verdict [expr {$chains >= 1 && $chains == $scan_inputs && $chains <= 32}] scan/chains "$chains chains traced from $scan_inputs scan inputs (at most 32)"
 verdict [expr {$longest <= 1000 && $chains > 0}] scan/length "longest $longest flip-flops (at most 1000)"
 verdict [expr {$unchained == 0}] scan/coverage "$unchained scan flip-flops in no chain"
 verdict [expr {[llength $chain_faults] == 0}] scan/ends "[llength $chain_faults] faults[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : ""}]"
