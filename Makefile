@@ -51,12 +51,18 @@ synth-units: views
 	   python3 scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) 3 > $(UNITS_DIR)/units.txt" \
 	  $(RTL_FILES) tools/synth.tcl scripts/unit_cells.py $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
 
+# The ECO checks antennas with sign-off's checker too, and fails on slew, load, fanout or antenna faults
+# that its rounds leave, unless ECO_KEEP_FAULTS=1
+ECO_KEEP_FAULTS ?= 0
+eco_ENV = NRU_ECO_KEEP_FAULTS=$(ECO_KEEP_FAULTS) NRU_ANTENNA_CHECK='$(VIEW_RUN) scripts/antenna_check.tcl'
+eco_INPUTS = scripts/antenna_check.tcl
+
 # Layout stages, each rerun only when the content of its inputs changes
 define stage_rule
 $(1): $(if $(3),$(3),synth)
 	@$$(RUN) $$(LAYOUT)/$(2)_$(1).stamp $$(LAYOUT)/$(2)_$(1).out $$(LAYOUT)/$(2)_$(1).odb \
-	  "$$(PNR_RUN) -log $$(LAYOUT)/$(2)_$(1).log flow/$(1).tcl" \
-	  flow/$(1).tcl $$(SETTINGS) $$(CONSTRAINTS) \
+	  "$$(strip $$($(1)_ENV) $$(PNR_RUN)) -log $$(LAYOUT)/$(2)_$(1).log flow/$(1).tcl" \
+	  flow/$(1).tcl $$($(1)_INPUTS) $$(SETTINGS) $$(CONSTRAINTS) \
 	  $(if $(3),$$(LAYOUT)/$(4)_$(3).stamp,$$(SYNTH_DIR)/synth.stamp)
 endef
 $(foreach index,$(STAGE_NUMBERS),$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(index),$(if $(filter 1,$(index)),,$(word $(shell expr $(index) - 1),$(STAGES))),$(shell expr $(index) - 1))))

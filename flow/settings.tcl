@@ -112,6 +112,8 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set slew_margin 10
 set cap_margin 10
+# Rounds of extraction, repair and rerouting at the end of the ECO
+set eco_rounds 3
 
 # Global route
 # Capacity held back on each layer for the detailed router; set after placement, since the placer reads it too.
@@ -119,6 +121,8 @@ set cap_margin 10
 set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+# Put beside a gate that sign-off's antenna checker still finds after the ECO's reroute
+set antenna_buffer sky130_fd_sc_hd__buf_2
 
 # Detailed route
 set route_seed 7
