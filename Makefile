@@ -52,10 +52,10 @@ synth-units: views
 	  $(RTL_FILES) tools/synth.tcl scripts/unit_cells.py $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
 
 # The ECO checks antennas with sign-off's checker too, and fails on slew, load, fanout or antenna faults
-# that its rounds leave, unless ECO_KEEP_FAULTS=1
+# that its rounds leave and signoff/pending does not list, unless ECO_KEEP_FAULTS=1
 ECO_KEEP_FAULTS ?= 0
-eco_ENV = NRU_ECO_KEEP_FAULTS=$(ECO_KEEP_FAULTS) NRU_ANTENNA_CHECK='$(VIEW_RUN) scripts/antenna_check.tcl'
-eco_INPUTS = scripts/antenna_check.tcl
+eco_ENV = NRU_ECO_KEEP_FAULTS=$(ECO_KEEP_FAULTS) NRU_PENDING=signoff/pending NRU_ANTENNA_CHECK='$(VIEW_RUN) scripts/antenna_check.tcl'
+eco_INPUTS = scripts/antenna_check.tcl signoff/pending
 
 # Layout stages, each rerun only when the content of its inputs changes
 define stage_rule

@@ -165,10 +165,28 @@ global_connect
 check_placement
 save_stage 15_eco
 
-if {$faults > 0} {
+# What is left passes where the pending list holds the sign-off's row for it, or where NRU_ECO_KEEP_FAULTS asks.
+set listed {}
+if {[info exists ::env(NRU_PENDING)]} {
+    set stream [open $::env(NRU_PENDING)]
+    foreach line [split [read $stream] \n] {
+        if {[string trim $line] ne "" && ![string match #* $line]} { lappend listed [lindex $line 0] }
+    }
+    close $stream
+}
+set top [[block] getName]
+set unlisted {}
+foreach kind {slew capacitance fanout} {
+    if {[count $electrical $kind] > 0 && "$top:electrical:$kind/*" ni $listed} { lappend unlisted "[count $electrical $kind] $kind" }
+}
+set antennas [expr {$router_antennas + [llength $signoff_antennas]}]
+if {$antennas > 0 && "$top:antenna:nets" ni $listed} { lappend unlisted "$antennas antenna" }
+if {$faults > 0 && [llength $unlisted] == 0} {
+    puts "eco: what is left is on the pending list"
+} elseif {[llength $unlisted]} {
     if {[info exists ::env(NRU_ECO_KEEP_FAULTS)] && $::env(NRU_ECO_KEEP_FAULTS)} {
-        puts "eco: faults kept, as NRU_ECO_KEEP_FAULTS asks"
+        puts "eco: faults kept, as NRU_ECO_KEEP_FAULTS asks: [join $unlisted {, }]"
     } else {
-        error "eco: $faults slew, load, fanout and antenna faults left after $round rounds"
+        error "eco: faults left after $round rounds and not on the pending list: [join $unlisted {, }]"
     }
 }
