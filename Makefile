@@ -189,21 +189,35 @@ test-scan-check: $(SCAN_NETLIST) $(SCAN_LENGTHS) $(SCAN_SRAM_MODEL)
 	if [ "$$failed" != "12 31 " ]; then echo "scan check failed chains '$$failed', not 12 and 31"; exit 1; fi; \
 	echo "scan check: broken netlist refused on chains 12 and 31"
 
-# CI's gate on the last layout at both corners; a failing item passes only where signoff/pending lists it
+# CI's gate on the last layout at both corners; a failing item passes only where signoff/pending lists it.
+# The gate extracts and times as the sign-off does, so its slack, electrical and antenna items also pass
+# under the sign-off's own rows for the same fault.
+GATE_ALIASES := --also 'slack/setup/slow=$(TOP):slack:setup/func/ss_100C_1v60' \
+	--also 'slack/hold/slow=$(TOP):slack:hold/func/ss_100C_1v60' \
+	--also 'slack/setup/fast=$(TOP):slack:setup/func/ff_n40C_1v95' \
+	--also 'slack/hold/fast=$(TOP):slack:hold/func/ff_n40C_1v95' \
+	--also 'electrical/slew/*=$(TOP):electrical:slew/*' \
+	--also 'electrical/capacitance/*=$(TOP):electrical:capacitance/*' \
+	--also 'electrical/fanout/*=$(TOP):electrical:fanout/*' --also 'routing/antenna=$(TOP):antenna:nets'
 flow-gate: gds
 	@status=0; for corner in slow fast; do \
 	  NRU_CORNER=$$corner NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(FINAL).def \
 	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_$$corner.log 2>&1 || status=1; \
-	  python3 scripts/pending_gate.py --pending signoff/pending --items 6 $(BUILD)/flow_gate_$$corner.log || status=1; \
+	  python3 scripts/pending_gate.py --pending signoff/pending --items 10 $(GATE_ALIASES) $(BUILD)/flow_gate_$$corner.log || status=1; \
 	done; exit $$status
 
-# The gate must refuse a layout that misses: the placed layout has no wires
+# The gate must refuse a layout that misses: the placed layout has no wires, and the last layout breaks a
+# slew limit tightened to 0.3 ns
 test-flow-gate: gds
 	@if NRU_CORNER=slow NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(LAYOUT)/10_detail.def \
 	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_bad.log 2>&1 && \
-	  python3 scripts/pending_gate.py --pending signoff/pending --items 6 $(BUILD)/flow_gate_bad.log > /dev/null; then \
+	  python3 scripts/pending_gate.py --pending signoff/pending --items 10 $(GATE_ALIASES) $(BUILD)/flow_gate_bad.log > /dev/null; then \
 	  echo "flow gate passed a layout without wires"; exit 1; fi
-	@echo "flow gate: layout without wires refused"
+	@grep -q '^FAIL  routing/unrouted:' $(BUILD)/flow_gate_bad.log || { echo "flow gate: no unrouted failure on a layout without wires"; exit 1; }
+	@NRU_MAX_SLEW=0.3 NRU_CORNER=slow NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(FINAL).def \
+	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_slew.log 2>&1; \
+	  grep -q '^FAIL  electrical/slew/slow:' $(BUILD)/flow_gate_slew.log || { echo "flow gate: no slew failure under a 0.3 ns limit"; exit 1; }
+	@echo "flow gate: layout without wires and a tightened slew limit refused"
 
 # Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
 signoff: gds
