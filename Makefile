@@ -25,8 +25,6 @@ export NRU_VIEWS := $(VIEWS)
 export NRU_BUILD := $(LAYOUT)
 export NRU_NETLIST := $(NETLIST)
 
-# Scripts that a stage sources besides its own
-STAGE_INPUTS_cts := flow/trunk.tcl
 STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail cts grt drt fill eco
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
@@ -53,12 +51,19 @@ synth-units: views
 	   python3 scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) 3 > $(UNITS_DIR)/units.txt" \
 	  $(RTL_FILES) tools/synth.tcl scripts/unit_cells.py $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
 
+# The ECO checks antennas with sign-off's checker too, and fails on slew, load, fanout or antenna faults
+# that its rounds leave and signoff/pending does not list, unless ECO_KEEP_FAULTS=1
+ECO_KEEP_FAULTS ?= 0
+eco_ENV = NRU_ECO_KEEP_FAULTS=$(ECO_KEEP_FAULTS) NRU_PENDING=signoff/pending NRU_ANTENNA_CHECK='$(VIEW_RUN) scripts/antenna_check.tcl'
+eco_INPUTS = scripts/antenna_check.tcl signoff/pending
+cts_INPUTS = flow/trunk.tcl
+
 # Layout stages, each rerun only when the content of its inputs changes
 define stage_rule
 $(1): $(if $(3),$(3),synth)
 	@$$(RUN) $$(LAYOUT)/$(2)_$(1).stamp $$(LAYOUT)/$(2)_$(1).out $$(LAYOUT)/$(2)_$(1).odb \
-	  "$$(PNR_RUN) -log $$(LAYOUT)/$(2)_$(1).log flow/$(1).tcl" \
-	  flow/$(1).tcl $$(SETTINGS) $$(CONSTRAINTS) $$(STAGE_INPUTS_$(1)) \
+	  "$$(strip $$($(1)_ENV) $$(PNR_RUN)) -log $$(LAYOUT)/$(2)_$(1).log flow/$(1).tcl" \
+	  flow/$(1).tcl $$($(1)_INPUTS) $$(SETTINGS) $$(CONSTRAINTS) \
 	  $(if $(3),$$(LAYOUT)/$(4)_$(3).stamp,$$(SYNTH_DIR)/synth.stamp)
 endef
 $(foreach index,$(STAGE_NUMBERS),$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(index),$(if $(filter 1,$(index)),,$(word $(shell expr $(index) - 1),$(STAGES))),$(shell expr $(index) - 1))))
@@ -75,17 +80,21 @@ reports: detail
 	@for stamp in $$(ls $(LAYOUT)/*_*.stamp | sort -V); do printf '%-16s %s\n' $$(basename $$stamp .stamp) "$$(sed -n 2p $$stamp)"; done > $(LAYOUT)/reports/stages.txt
 	@grep -h '^stage' $$(ls $(LAYOUT)/*_*.out | sort -V) >> $(LAYOUT)/reports/stages.txt
 
-# Floorplan and scan targets on the placed layout
+# Floorplan and scan targets on the placed layout; CHECK_DEF=$(FINAL).def traces the chains of the last one
+CHECK_DEF ?= $(LAYOUT)/10_detail.def
 check-layout: detail
-	NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl
+	NRU_DEF=$(CHECK_DEF) NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl
 
-# The check must fail on a layout that misses the targets
+# The check must fail on a layout that misses the targets, and its chain trace must see the open chain,
+# the inverted link and the stray flop, and the wire on met5
+BAD_LAYOUT_ITEMS := routing/layers scan/chains scan/coverage scan/ends
 test-check-layout:
 	@if NRU_DEF=tests/cases/check_layout_bad.def $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout_bad.log 2>&1; then \
-	  echo "check_layout passed a bad layout"; exit 1; \
-	else \
-	  grep -c FAIL $(BUILD)/check_layout_bad.log | xargs -I{} echo "check_layout: bad layout refused with {} failures"; \
-	fi
+	  echo "check_layout passed a bad layout"; exit 1; fi
+	@for item in $(BAD_LAYOUT_ITEMS); do \
+	  grep -q "^FAIL  $$item:" $(BUILD)/check_layout_bad.log || { echo "check_layout: no failure of $$item on the bad layout"; exit 1; }; \
+	done
+	@grep -c '^FAIL' $(BUILD)/check_layout_bad.log | xargs -I{} echo "check_layout: bad layout refused with {} failures"
 
 # Constraints and taps on the placed layout
 early: detail
@@ -181,21 +190,35 @@ test-scan-check: $(SCAN_NETLIST) $(SCAN_LENGTHS) $(SCAN_SRAM_MODEL)
 	if [ "$$failed" != "12 31 " ]; then echo "scan check failed chains '$$failed', not 12 and 31"; exit 1; fi; \
 	echo "scan check: broken netlist refused on chains 12 and 31"
 
-# CI's gate on the last layout at both corners; a failing item passes only where signoff/pending lists it
+# CI's gate on the last layout at both corners; a failing item passes only where signoff/pending lists it.
+# The gate extracts and times as the sign-off does, so its slack, electrical and antenna items also pass
+# under the sign-off's own rows for the same fault.
+GATE_ALIASES := --also 'slack/setup/slow=$(TOP):slack:setup/func/ss_100C_1v60' \
+	--also 'slack/hold/slow=$(TOP):slack:hold/func/ss_100C_1v60' \
+	--also 'slack/setup/fast=$(TOP):slack:setup/func/ff_n40C_1v95' \
+	--also 'slack/hold/fast=$(TOP):slack:hold/func/ff_n40C_1v95' \
+	--also 'electrical/slew/*=$(TOP):electrical:slew/*' \
+	--also 'electrical/capacitance/*=$(TOP):electrical:capacitance/*' \
+	--also 'electrical/fanout/*=$(TOP):electrical:fanout/*' --also 'routing/antenna=$(TOP):antenna:nets'
 flow-gate: gds
 	@status=0; for corner in slow fast; do \
 	  NRU_CORNER=$$corner NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(FINAL).def \
 	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_$$corner.log 2>&1 || status=1; \
-	  python3 scripts/pending_gate.py --pending signoff/pending --items 6 $(BUILD)/flow_gate_$$corner.log || status=1; \
+	  python3 scripts/pending_gate.py --pending signoff/pending --items 10 $(GATE_ALIASES) $(BUILD)/flow_gate_$$corner.log || status=1; \
 	done; exit $$status
 
-# The gate must refuse a layout that misses: the placed layout has no wires
+# The gate must refuse a layout that misses: the placed layout has no wires, and the last layout breaks a
+# slew limit tightened to 0.3 ns
 test-flow-gate: gds
 	@if NRU_CORNER=slow NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(LAYOUT)/10_detail.def \
 	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_bad.log 2>&1 && \
-	  python3 scripts/pending_gate.py --pending signoff/pending --items 6 $(BUILD)/flow_gate_bad.log > /dev/null; then \
+	  python3 scripts/pending_gate.py --pending signoff/pending --items 10 $(GATE_ALIASES) $(BUILD)/flow_gate_bad.log > /dev/null; then \
 	  echo "flow gate passed a layout without wires"; exit 1; fi
-	@echo "flow gate: layout without wires refused"
+	@grep -q '^FAIL  routing/unrouted:' $(BUILD)/flow_gate_bad.log || { echo "flow gate: no unrouted failure on a layout without wires"; exit 1; }
+	@NRU_MAX_SLEW=0.3 NRU_CORNER=slow NRU_ROUTED=1 NRU_DRC=$(LAYOUT)/reports/15_eco.drc.rpt NRU_DEF=$(FINAL).def \
+	    $(VIEW_RUN) scripts/flow_gate.tcl > $(BUILD)/flow_gate_slew.log 2>&1; \
+	  grep -q '^FAIL  electrical/slew/slow:' $(BUILD)/flow_gate_slew.log || { echo "flow gate: no slew failure under a 0.3 ns limit"; exit 1; }
+	@echo "flow gate: layout without wires and a tightened slew limit refused"
 
 # Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
 signoff: gds
