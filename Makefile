@@ -221,11 +221,18 @@ test-flow-gate: gds
 	@echo "flow gate: layout without wires and a tightened slew limit refused"
 
 # Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
+# The whole sign-off, then every own check; each runs whatever the others gave, and the target fails if any
+# failed. SIGNOFF_ARGS may add --record or --release.
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/$(TOP).toml -j $(THREADS)
-	$(MAKE) check-layout hold-share equivalence flow-gate THREADS=$(THREADS)
-	$(MAKE) check-clock CLOCK_SPEF=build/signoff/$(TOP)/parasitics THREADS=$(THREADS)
-	$(MAKE) -f tools/sim.mk sim-xcheck
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in check-layout-ci hold-share equivalence flow-gate scan-check; do \
+	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
+	done; \
+	$(MAKE) check-clock CLOCK_SPEF=build/signoff/$(TOP)/parasitics THREADS=$(THREADS) || status=1; \
+	$(MAKE) -f tools/sim.mk sim-xcheck || status=1; \
+	exit $$status
 
 # CI's form of the layout check: a miss passes only where signoff/pending lists it
 check-layout-ci: detail

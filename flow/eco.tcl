@@ -137,6 +137,8 @@ for {set round 1} {1} {incr round} {
 
     global_route -start_incremental
     if {[total $electrical] > 0} { repair_design -slew_margin $slew_margin -cap_margin $cap_margin }
+    # Slew buffers on routed detours cost setup, so setup is repaired again on the same extraction.
+    if {[worst_slack -max] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
     foreach entry $signoff_antennas {
         lassign $entry net inst pin
         set box [[[[block] findInst $inst] findITerm $pin] getBBox]
