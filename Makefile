@@ -206,3 +206,5 @@ signoff: gds
 check-layout-ci: detail
 	@NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout.log 2>&1; \
 	python3 scripts/pending_gate.py --pending signoff/pending --items 20 $(BUILD)/check_layout.log
+
+include eco/bstep.mk

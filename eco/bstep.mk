@@ -1,0 +1,41 @@
+# B-step: the industrial-temperature ECO on the routed A-step layout, its count and its checks
+
+BSTEP := $(BUILD)/bstep
+BSTEP_CONSTRAINTS := $(BSTEP)/constraints
+BSTEP_LAYOUT := $(BSTEP)/layout
+BSTEP_FINAL := $(BSTEP_LAYOUT)/final
+MODES := func shift capture
+SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: bstep-constraints bstep-before
+
+# Parasitics at the sign-off corners, then slack, slew and load in every mode, one corner a session:
+# $(1) layout, $(2) folder, $(3) the layout's stamp, $(4) mode files, $(5) their stamp
+define step_timing
+	@$(RUN) $(2)/spef.stamp $(2)/extract.log $(2)/spef/ff_n40C_1v95.spef \
+	  "NRU_LAYOUT=$(1) NRU_OUT=$(2)/spef $(PNR_RUN) scripts/extract_corners.tcl" \
+	  scripts/extract_corners.tcl flow/settings.tcl $(3)
+	@$(RUN) $(2)/timing.stamp $(2)/timing.log $(2)/timing.txt \
+	  "rm -f $(2)/timing.txt; for corner in $(SIGNOFF_CORNERS); do \
+	     NRU_CORNER=\$$corner NRU_LAYOUT=$(1) NRU_SPEF_DIR=$(2)/spef NRU_SDC_DIR=$(4) $(PNR_RUN) scripts/step_timing.tcl \
+	       > $(2)/timing_\$$corner.log 2>&1 || exit 1; \
+	     grep -E '^(timing|electrical)' $(2)/timing_\$$corner.log >> $(2)/timing.txt; done" \
+	  scripts/step_timing.tcl flow/settings.tcl $(2)/spef.stamp $(5)
+	@cat $(2)/timing.txt
+endef
+
+# The A-step's mode files with the B-step's own constraints appended. The mode files still read the shared
+# constraints/nru.sdc from the project's root, as sign-off does.
+bstep-constraints:
+	@$(RUN) $(BSTEP)/constraints.stamp $(BSTEP)/constraints.log $(BSTEP_CONSTRAINTS)/func.sdc \
+	  "rm -rf $(BSTEP_CONSTRAINTS) && cp -r constraints $(BSTEP_CONSTRAINTS) && \
+	   for mode in $(MODES); do cat eco/bstep.sdc >> $(BSTEP_CONSTRAINTS)/\$$mode.sdc; done" \
+	  $(CONSTRAINTS) eco/bstep.sdc
+
+# The A-step layout under the B-step's constraints, and the older count on the slow and fast corners
+bstep-before: gds bstep-constraints
+	$(call step_timing,$(FINAL).odb,$(BSTEP)/before,$(LAYOUT)/gds.stamp,$(BSTEP_CONSTRAINTS),$(BSTEP)/constraints.stamp)
+	@NRU_DEF=$(FINAL).def NRU_SPEF_DIR=$(BSTEP)/before/spef $(VIEW_RUN) scripts/bstep_counts.tcl > $(BSTEP)/before/bstep_counts.log 2>&1 || \
+	  (tail -5 $(BSTEP)/before/bstep_counts.log; false)
+	@grep '^bstep' $(BSTEP)/before/bstep_counts.log
