@@ -92,13 +92,13 @@ early: detail
 # Final layout: the ECO stage's database, its DEF and the merged GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 FINAL := $(LAYOUT)/final
+MERGE_GDS = python3 scripts/merge_gds.py --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
+	--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 gds: eco
 	@$(RUN) $(LAYOUT)/gds.stamp $(LAYOUT)/gds.out $(FINAL).gds \
 	  "cp $(LAYOUT)/15_eco.odb $(FINAL).odb && cp $(LAYOUT)/15_eco.def $(FINAL).def && \
-	   python3 scripts/merge_gds.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
-	     --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
-	     --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
-	     --out $(FINAL).gds" \
+	   $(MERGE_GDS) --def $(FINAL).def --out $(FINAL).gds" \
 	  scripts/merge_gds.py $(LAYOUT)/15_eco.stamp
 final: gds
 

@@ -8,7 +8,7 @@ MODES := func shift capture
 SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: bstep-constraints bstep-before
+.PHONY: bstep bstep-constraints bstep-before bstep-gds bstep-timing bstep-hold-share
 
 # Parasitics at the sign-off corners, then slack, slew and load in every mode, one corner a session:
 # $(1) layout, $(2) folder, $(3) the layout's stamp, $(4) mode files, $(5) their stamp
@@ -39,3 +39,21 @@ bstep-before: gds bstep-constraints
 	@NRU_DEF=$(FINAL).def NRU_SPEF_DIR=$(BSTEP)/before/spef $(VIEW_RUN) scripts/bstep_counts.tcl > $(BSTEP)/before/bstep_counts.log 2>&1 || \
 	  (tail -5 $(BSTEP)/before/bstep_counts.log; false)
 	@grep '^bstep' $(BSTEP)/before/bstep_counts.log
+
+# The ECO, with its count of changed instances and its largest move
+bstep: gds bstep-constraints
+	@$(RUN) $(BSTEP_LAYOUT)/eco.stamp $(BSTEP_LAYOUT)/eco.log $(BSTEP_FINAL).odb \
+	  "NRU_ASTEP=$(FINAL).odb NRU_BSTEP=$(BSTEP_LAYOUT) NRU_BSTEP_CONSTRAINTS=$(BSTEP_CONSTRAINTS) $(PNR_RUN) eco/bstep.tcl" \
+	  eco/bstep.tcl eco/settings.tcl $(SETTINGS) $(BSTEP)/constraints.stamp $(LAYOUT)/gds.stamp
+	@cat $(BSTEP_LAYOUT)/reports/eco_count.txt
+
+bstep-gds: bstep
+	@$(RUN) $(BSTEP_LAYOUT)/gds.stamp $(BSTEP_LAYOUT)/gds.log $(BSTEP_FINAL).gds \
+	  "$(MERGE_GDS) --def $(BSTEP_FINAL).def --out $(BSTEP_FINAL).gds" \
+	  scripts/merge_gds.py $(BSTEP_LAYOUT)/eco.stamp
+
+bstep-timing: bstep bstep-constraints
+	$(call step_timing,$(BSTEP_FINAL).odb,$(BSTEP)/after,$(BSTEP_LAYOUT)/eco.stamp,$(BSTEP_CONSTRAINTS),$(BSTEP)/constraints.stamp)
+
+bstep-hold-share: bstep
+	python3 scripts/hold_share.py --def $(BSTEP_FINAL).def --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --limit 0.02

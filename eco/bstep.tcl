@@ -1,0 +1,305 @@
+# B-step ECO on the routed A-step layout: 0.8 ns transition and 60 ps hold uncertainty, by sizing, buffers and moves alone
+# NRU_ASTEP: the A-step's routed database; NRU_BSTEP: output folder; NRU_BSTEP_CONSTRAINTS: the B-step's mode files
+
+source flow/common.tcl
+source eco/settings.tcl
+source eco/detours.tcl
+set start_time [clock seconds]
+set out_dir $::env(NRU_BSTEP)
+set sdc_dir $::env(NRU_BSTEP_CONSTRAINTS)
+file mkdir $out_dir/reports
+set modes {func shift capture}
+
+# A-step layout in every mode at both corners
+read_views $corners
+read_db $::env(NRU_ASTEP)
+set_dont_use $dont_use
+set ::clock_tree_built 1
+# The functional mode leaves scan_en free, as the flow does, so that shift paths get hold repair there too.
+set ::nru_scan_enable_free 1
+foreach mode $modes {
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+    if {$mode ne "func"} {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [list [set ${corner}_lib] $sram_lib]
+        }
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# Parasitics as sign-off extracts them, for every scene of each corner
+dict for {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+proc extract_corners {} {
+    foreach corner $::corners {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [dict get $::extraction_rules_by_corner $corner]
+        write_spef $::out_dir/eco.$corner.spef
+        read_spef -corner $corner $::out_dir/eco.$corner.spef
+        foreach mode [lrange $::modes 1 end] { read_spef -corner ${mode}_$corner $::out_dir/eco.$corner.spef }
+    }
+}
+
+proc violating_pins {kind} {
+    with_output_to_variable text { report_check_types -$kind -violators }
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)} $text] { dict set pins $pin 1 }
+    return [dict keys $pins]
+}
+
+# Nets on which a pin breaks the slew or load limit
+proc violating_nets {} {
+    set nets {}
+    foreach pin [concat [violating_pins max_slew] [violating_pins max_capacitance]] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $pin]] }
+        if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    }
+    return [dict keys $nets]
+}
+
+# Slack by mode over both corners, and limits over all scenes
+proc eco_status {label} {
+    set status [dict create slew [llength [violating_pins max_slew]] capacitance [llength [violating_pins max_capacitance]] \
+        fanout [llength [violating_pins max_fanout]] hold [worst_slack -min]]
+    foreach mode $::modes {
+        set scene [expr {$mode eq "func" ? "" : "${mode}_"}]
+        dict set status setup_$mode [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -max -scene $scene$corner }]]
+        dict set status hold_$mode [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -min -scene $scene$corner }]]
+    }
+    dict set status line [format "%d slew, %d capacitance, %d fanout pins over; setup %s; hold %s" \
+        [dict get $status slew] [dict get $status capacitance] [dict get $status fanout] \
+        [join [lmap mode $::modes { format "%s %.3f" $mode [dict get $status setup_$mode] }] ", "] \
+        [join [lmap mode $::modes { format "%s %.3f" $mode [dict get $status hold_$mode] }] ", "]]
+    puts "eco $label: [dict get $status line]"
+    return $status
+}
+
+proc cell_record {} {
+    set record {}
+    foreach inst [[block] getInsts] {
+        dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $record
+}
+
+# Instances added, resized and moved since a record, and the nets on their pins
+proc changes_since {record} {
+    set changes [dict create added {} resized {} moved {}]
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $record $name]} {
+            dict lappend changes added $inst
+            continue
+        }
+        lassign [dict get $record $name] master x y orient
+        if {[[$inst getMaster] getName] ne $master} {
+            dict lappend changes resized $inst
+        } elseif {[list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            dict lappend changes moved $inst
+        }
+    }
+    return $changes
+}
+
+proc signal_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+    }
+    return [dict values $nets]
+}
+
+# Fillers come out, so that new and resized cells find room; what stays is the A-step's record.
+remove_fillers
+set original [cell_record]
+set original_status {}
+foreach inst [[block] getInsts] { dict set original_status [$inst getName] [$inst getPlacementStatus] }
+
+# Frozen objects: macros, registers and every cell that drives a clock, with the clock nets
+set frozen {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set frozen [$inst getName] 1 }
+}
+foreach register [all_registers -cells] { dict set frozen [get_full_name $register] 1 }
+set clock_nets {}
+foreach mode $modes {
+    set_mode $mode
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            dict set frozen [get_full_name [$pin instance]] 1
+            dict set clock_nets [get_full_name [$pin net]] 1
+        }
+    }
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { dict set clock_nets [get_full_name [get_nets -of_objects $source]] 1 }
+    }
+}
+set_mode func
+puts "eco: [dict size $frozen] frozen instances, [dict size $clock_nets] clock nets"
+
+# The A-step holds its port buffers with dont_touch against removal. Sizing them is allowed here, and no repair below
+# removes a buffer, so only the frozen instances and the clock nets keep the mark during the ECO.
+set held_by_a_step {}
+foreach inst [[block] getInsts] {
+    if {[$inst isDoNotTouch]} { lappend held_by_a_step $inst; $inst setDoNotTouch 0 }
+}
+foreach name [dict keys $frozen] { [[block] findInst $name] setDoNotTouch 1 }
+foreach name [dict keys $clock_nets] { [[block] findNet $name] setDoNotTouch 1 }
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+
+set route_violations 0
+for {set round 1} {1} {incr round} {
+    extract_corners
+    set status [eco_status "round $round"]
+    if {$round == 1} { set a_step_status $status }
+    set electrical [expr {[dict get $status slew] + [dict get $status capacitance] + [dict get $status fanout]}]
+    set setup_worse [expr {[dict get $status setup_func] < 0 && [dict get $status setup_func] < [dict get $a_step_status setup_func] - 0.01}]
+    if {($electrical == 0 && [dict get $status hold] >= 0 && !$setup_worse) || $round > $eco_rounds} { break }
+
+    set before_round [cell_record]
+    set long_nets [violating_nets]
+    global_route -start_incremental
+    buffer_detours $long_nets
+    upsize_port_buffers $long_nets
+    if {$electrical > 0} {
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    }
+    if {$setup_worse} {
+        repair_timing -setup -setup_margin 0 -sequence $eco_setup_moves -skip_pin_swap -skip_gate_cloning \
+            -skip_buffer_removal -skip_remap -skip_cell_moves -copy_registers off
+    }
+    if {[worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down {*}$hold_options
+    }
+
+    # Only new and resized cells may move, and no further than the limit; cells that a repair moved go back.
+    set changes [changes_since $original]
+    foreach inst [dict get $changes moved] {
+        lassign [dict get $original [$inst getName]] master x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    set free [concat [dict get $changes added] [dict get $changes resized]]
+    foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
+    foreach inst $free { $inst setPlacementStatus PLACED }
+    detailed_placement -max_displacement $eco_move_limit
+
+    # A resized cell that found room only further away gets its old size and place back.
+    set reverted {}
+    foreach inst [dict get $changes resized] {
+        lassign [dict get $original [$inst getName]] master x y orient
+        lassign [$inst getLocation] new_x new_y
+        if {[to_um [expr {abs($new_x - $x) + abs($new_y - $y)}]] > $eco_move_limit} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus LOCKED
+            lappend reverted $inst
+        }
+    }
+    if {[llength $reverted]} {
+        puts "eco round $round: [llength $reverted] resized cells put back, since they moved further than $eco_move_limit um"
+        detailed_placement -max_displacement $eco_move_limit
+    }
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        $inst setPlacementStatus [expr {[dict exists $original_status $name] ? [dict get $original_status $name] : "PLACED"}]
+    }
+
+    # Wires of every net whose pins changed or moved are routed anew.
+    set round_changes [changes_since $before_round]
+    if {![llength [concat {*}[dict values $round_changes]]]} {
+        puts "eco round $round: no repair found, so the ECO ends here"
+        global_route -end_incremental
+        break
+    }
+    set touched [signal_nets [concat {*}[dict values $round_changes] $reverted]]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco round $round: [llength [dict get $round_changes added]] added, [llength [dict get $round_changes resized]] resized,\
+        [llength [dict get $round_changes moved]] moved, [llength $touched] nets rerouted"
+    global_route -end_incremental
+    # Nets that broke a limit after the last route go first, so that congestion does not send them round a macro again.
+    set route_options {}
+    set first_nets {}
+    foreach name $long_nets {
+        if {[[block] findNet $name] ne "NULL"} { lappend first_nets $name }
+    }
+    if {[llength $first_nets]} { set route_options [list -first_nets $first_nets] }
+    set route_violations [route_clean $out_dir/reports/round_$round.drc.rpt $route_options]
+
+    # Long rerouted nets can break antenna rules again.
+    if {[check_antennas] > 0} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        set route_violations [route_clean $out_dir/reports/round_${round}_antenna.drc.rpt]
+    }
+}
+set antenna_violations [check_antennas -report_file $out_dir/reports/antenna.rpt]
+
+filler_placement $fill_cells
+global_connect
+set placement_fault [catch { check_placement -verbose -report_file_name $out_dir/reports/placement.rpt } placement_message]
+foreach inst [[block] getInsts] { $inst setDoNotTouch 0 }
+foreach inst $held_by_a_step { $inst setDoNotTouch 1 }
+foreach name [dict keys $clock_nets] { [[block] findNet $name] setDoNotTouch 0 }
+file delete {*}[lmap corner $corners { file join $out_dir eco.$corner.spef }]
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+
+# Count of the change against the A-step, fillers aside
+set changes [changes_since $original]
+set removed {}
+foreach name [dict keys $original] {
+    if {[[block] findInst $name] eq "NULL"} { lappend removed $name }
+}
+set largest_move 0.0
+set largest_name ""
+foreach inst [concat [dict get $changes resized] [dict get $changes moved]] {
+    lassign [dict get $original [$inst getName]] master x y
+    lassign [$inst getLocation] new_x new_y
+    set move [to_um [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+    if {$move > $largest_move} { set largest_move $move; set largest_name [$inst getName] }
+}
+set added_masters {}
+set unexpected {}
+foreach inst [dict get $changes added] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__fill_} $master]} continue
+    dict incr added_masters $master
+    if {![tcl::mathfunc::max 0 {*}[lmap pattern $eco_added_masters { string match $pattern $master }]]} { lappend unexpected [$inst getName] }
+}
+set added [tcl::mathop::+ 0 {*}[dict values $added_masters]]
+set total [expr {$added + [llength [dict get $changes resized]] + [llength [dict get $changes moved]]}]
+
+set report [open $out_dir/reports/eco_count.txt w]
+foreach channel [list stdout $report] {
+    puts $channel [format "eco count: %d added, %d resized, %d moved, %d in total (limit %d)" $added \
+        [llength [dict get $changes resized]] [llength [dict get $changes moved]] $total $eco_change_limit]
+    puts $channel [format "eco largest move: %.2f um (%s), limit %d um" $largest_move $largest_name $eco_move_limit]
+    puts $channel "eco added cells: [join [lmap {master count} $added_masters { list $master $count }] {, }]"
+    puts $channel "eco before: [dict get $a_step_status line]"
+    puts $channel "eco after: [dict get $status line]"
+    puts $channel "eco antenna violations: $antenna_violations, router violations: $route_violations"
+    puts $channel [format "eco time: %d s" [expr {[clock seconds] - $start_time}]]
+}
+close $report
+
+set faults {}
+if {$total > $eco_change_limit} { lappend faults "$total changed instances" }
+if {$largest_move > $eco_move_limit} { lappend faults "a move of $largest_move um" }
+if {[llength $removed]} { lappend faults "[llength $removed] instances removed ([lrange $removed 0 4])" }
+if {$route_violations} { lappend faults "$route_violations router violations" }
+if {$antenna_violations} { lappend faults "$antenna_violations antenna violations" }
+if {$placement_fault} { lappend faults "illegal placement: $placement_message, see $out_dir/reports/placement.rpt" }
+if {[llength $unexpected]} { lappend faults "[llength $unexpected] added cells that are no buffer, delay cell or diode ([lrange $unexpected 0 4])" }
+if {[llength $faults]} { error "eco: [join $faults {, }]" }

@@ -1,0 +1,193 @@
+# Helpers of the B-step ECO: buffers along detoured routes, port buffers, and routes without violations
+
+# Routed wire of a net as straight segments {x1 y1 x2 y2}, in database units
+proc route_segments {net} {
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last] && $point ne $last} { lappend segments [concat $last $point] }
+            set last $point
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $segments
+}
+
+# Shortest way along the wire from one point to another, as a list of points; a path that starts on another's
+# side joins it there.
+proc route_path {segments from to} {
+    set nodes {}
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        dict set nodes "$x1 $y1" 1
+        dict set nodes "$x2 $y2" 1
+    }
+    set edges {}
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set on {}
+        foreach node [dict keys $nodes] {
+            lassign $node x y
+            if {$x >= min($x1,$x2) && $x <= max($x1,$x2) && $y >= min($y1,$y2) && $y <= max($y1,$y2)} {
+                lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $node]
+            }
+        }
+        set on [lsort -integer -index 0 $on]
+        foreach a [lrange $on 0 end-1] b [lrange $on 1 end] {
+            set length [expr {[lindex $b 0] - [lindex $a 0]}]
+            dict lappend edges [lindex $a 1] [list [lindex $b 1] $length]
+            dict lappend edges [lindex $b 1] [list [lindex $a 1] $length]
+        }
+    }
+    set nearest {}
+    foreach end [list $from $to] {
+        set best {}
+        foreach node [dict keys $nodes] {
+            set gap [expr {abs([lindex $node 0] - [lindex $end 0]) + abs([lindex $node 1] - [lindex $end 1])}]
+            if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $node] }
+        }
+        lappend nearest [lindex $best 1]
+    }
+    lassign $nearest start goal
+    set distance [dict create $start 0]
+    set previous {}
+    set open [list $start]
+    while {[llength $open]} {
+        set open [lsort -integer -command [list apply {{distance a b} { expr {[dict get $distance $a] - [dict get $distance $b]} }} $distance] $open]
+        set open [lassign $open node]
+        if {$node eq $goal} break
+        if {![dict exists $edges $node]} continue
+        foreach edge [dict get $edges $node] {
+            lassign $edge next length
+            set through [expr {[dict get $distance $node] + $length}]
+            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                dict set distance $next $through
+                dict set previous $next $node
+                if {$next ni $open} { lappend open $next }
+            }
+        }
+    }
+    if {![dict exists $distance $goal]} { return {} }
+    set path [list $goal]
+    while {[lindex $path 0] ne $start} { set path [linsert $path 0 [dict get $previous [lindex $path 0]]] }
+    return $path
+}
+
+# Points every step along a path of points, all in database units
+proc points_along {path step} {
+    set points {}
+    set travelled 0
+    set next $step
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lassign $a x1 y1
+        lassign $b x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        while {$next <= $travelled + $length} {
+            set share [expr {double($next - $travelled) / $length}]
+            lappend points [list [expr {round($x1 + $share * ($x2 - $x1))}] [expr {round($y1 + $share * ($y2 - $y1))}]]
+            incr next $step
+        }
+        incr travelled $length
+    }
+    return $points
+}
+
+proc iterm_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# A net that congestion sent far round a macro still breaks the slew limit once buffered on an estimate of a straight
+# wire. It gets buffers along the way that it was actually routed, so that its parts and their estimates follow that way.
+proc buffer_detours {net_names} {
+    set inserted 0
+    foreach name $net_names {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set from [iterm_point $driver]
+        set far {}
+        foreach load $loads {
+            set point [iterm_point $load]
+            set gap [expr {abs([lindex $point 0] - [lindex $from 0]) + abs([lindex $point 1] - [lindex $from 1])}]
+            if {$far eq "" || $gap > [lindex $far 0]} { set far [list $gap $point] }
+        }
+        lassign $far direct to
+        # Only a net whose loads lie together at its far end is split, so that no load gets the whole chain.
+        set spread 0
+        foreach load $loads {
+            set point [iterm_point $load]
+            set spread [expr {max($spread, abs([lindex $point 0] - [lindex $to 0]) + abs([lindex $point 1] - [lindex $to 1]))}]
+        }
+        set routed [[$net getWire] getLength]
+        if {$spread > [to_dbu $::eco_detour_spread] || $routed < $::eco_detour_ratio * $direct || $routed < [to_dbu $::eco_detour_step]} continue
+        set path [route_path [route_segments $net] $from $to]
+        set points [points_along $path [to_dbu $::eco_detour_step]]
+        # The last point may lie at the loads.
+        if {[llength $points] && [expr {abs([lindex $points end 0] - [lindex $to 0]) + abs([lindex $points end 1] - [lindex $to 1])}] < [to_dbu [expr {$::eco_detour_step / 2.0}]]} {
+            set points [lrange $points 0 end-1]
+        }
+        set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+        foreach point [lreverse $points] {
+            set buffer [insert_buffer -buffer_cell $::eco_detour_buffer -load_pins $pins \
+                -location [list [to_um [lindex $point 0]] [to_um [lindex $point 1]]] -buffer_name eco_route -net_name eco_route]
+            set pins [get_pins [get_full_name $buffer]/A]
+            incr inserted
+        }
+        puts [format "eco: %s routed %.0f um for %.0f um apart, %d buffers along its route" $name [to_um $routed] [to_um $direct] [llength $points]]
+    }
+    return $inserted
+}
+
+# repair_design leaves the nets of ports to the port buffers, so a port buffer that misses the slew limit grows here.
+proc upsize_port_buffers {net_names} {
+    set grown 0
+    foreach name $net_names {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set at [lsearch -exact $::eco_port_buffers $master]
+            if {$at < 0 || $at == [llength $::eco_port_buffers] - 1} continue
+            replace_cell [$inst getName] [lindex $::eco_port_buffers $at+1]
+            incr grown
+        }
+    }
+    return $grown
+}
+
+# Detailed route, again after taking up the wires of every net in a violation that the route left: its last cure of
+# antennas can leave spacing faults that it does not route again.
+proc route_clean {report {options {}}} {
+    for {set attempt 1} {1} {incr attempt} {
+        detailed_route -output_drc $report -or_seed $::route_seed \
+            -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1 {*}$options
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set nets {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set nets $name 1 }
+        set count [regexp -all {violation type} $text]
+        if {$count == 0 || $attempt > $::eco_route_retries} { return $count }
+        puts "eco: $count router violations left, [dict size $nets] nets routed again"
+        foreach name [dict keys $nets] {
+            set net [[block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} { odb::dbWire_destroy [$net getWire] }
+        }
+        set options {}
+    }
+}
+
