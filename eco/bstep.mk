@@ -8,7 +8,8 @@ MODES := func shift capture
 SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: bstep bstep-constraints bstep-before bstep-gds bstep-timing bstep-hold-share
+.PHONY: bstep bstep-constraints bstep-before bstep-gds bstep-timing bstep-compare test-compare-steps \
+	bstep-hold-share
 
 # Parasitics at the sign-off corners, then slack, slew and load in every mode, one corner a session:
 # $(1) layout, $(2) folder, $(3) the layout's stamp, $(4) mode files, $(5) their stamp
@@ -54,6 +55,20 @@ bstep-gds: bstep
 
 bstep-timing: bstep bstep-constraints
 	$(call step_timing,$(BSTEP_FINAL).odb,$(BSTEP)/after,$(BSTEP_LAYOUT)/eco.stamp,$(BSTEP_CONSTRAINTS),$(BSTEP)/constraints.stamp)
+
+# Count and frozen objects against the A-step's DEF
+bstep-compare: bstep
+	python3 scripts/compare_steps.py --before $(FINAL).def --after $(BSTEP_FINAL).def --liberty $(CELL_LIBERTY)
+
+# The comparison must refuse a copy of the B-step's DEF with one fault of each kind
+test-compare-steps: bstep
+	@python3 tests/cases/doctor_step_def.py --def $(BSTEP_FINAL).def --liberty $(CELL_LIBERTY) --out $(BSTEP)/doctored.def
+	@if python3 scripts/compare_steps.py --before $(FINAL).def --after $(BSTEP)/doctored.def --liberty $(CELL_LIBERTY) \
+	    > $(BSTEP)/doctored.log 2>&1; then echo "compare_steps passed a doctored layout"; exit 1; fi
+	@grep '^FAIL' $(BSTEP)/doctored.log
+	@for kind in count move macro register "clock tree" pins supply; do \
+	  grep -q "^FAIL  $$kind:" $(BSTEP)/doctored.log || { echo "compare_steps missed the $$kind fault"; exit 1; }; done
+	@echo "compare_steps: doctored layout refused, every kind of fault found"
 
 bstep-hold-share: bstep
 	python3 scripts/hold_share.py --def $(BSTEP_FINAL).def --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --limit 0.02
