@@ -15,7 +15,7 @@ CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 # $(1) layout, $(2) folder, $(3) the layout's stamp, $(4) mode files, $(5) their stamp
 define step_timing
 	@$(RUN) $(2)/spef.stamp $(2)/extract.log $(2)/spef/ff_n40C_1v95.spef \
-	  "NRU_LAYOUT=$(1) NRU_OUT=$(2)/spef $(PNR_RUN) scripts/extract_corners.tcl" \
+	  "NRU_LAYOUT=$(basename $(1)).def NRU_OUT=$(2)/spef $(VIEW_RUN) scripts/extract_corners.tcl" \
 	  scripts/extract_corners.tcl flow/settings.tcl $(3)
 	@$(RUN) $(2)/timing.stamp $(2)/timing.log $(2)/timing.txt \
 	  "rm -f $(2)/timing.txt; for corner in $(SIGNOFF_CORNERS); do \
@@ -44,8 +44,9 @@ bstep-before: gds bstep-constraints
 # The ECO, with its count of changed instances and its largest move
 bstep: gds bstep-constraints
 	@$(RUN) $(BSTEP_LAYOUT)/eco.stamp $(BSTEP_LAYOUT)/eco.log $(BSTEP_FINAL).odb \
-	  "NRU_ASTEP=$(FINAL).odb NRU_BSTEP=$(BSTEP_LAYOUT) NRU_BSTEP_CONSTRAINTS=$(BSTEP_CONSTRAINTS) $(PNR_RUN) eco/bstep.tcl" \
-	  eco/bstep.tcl eco/settings.tcl $(SETTINGS) $(BSTEP)/constraints.stamp $(LAYOUT)/gds.stamp
+	  "NRU_ASTEP=$(FINAL).odb NRU_BSTEP=$(BSTEP_LAYOUT) NRU_BSTEP_CONSTRAINTS=$(BSTEP_CONSTRAINTS) NRU_EXTRACT_RUN='$(VIEW_RUN)' \
+	   $(PNR_RUN) eco/bstep.tcl" \
+	  eco/bstep.tcl eco/routes.tcl eco/settings.tcl scripts/extract_corners.tcl $(SETTINGS) $(BSTEP)/constraints.stamp $(LAYOUT)/gds.stamp
 	@cat $(BSTEP_LAYOUT)/reports/eco_count.txt
 
 bstep-gds: bstep

@@ -3,7 +3,7 @@
 
 source flow/common.tcl
 source eco/settings.tcl
-source eco/detours.tcl
+source eco/routes.tcl
 set start_time [clock seconds]
 set out_dir $::env(NRU_BSTEP)
 set sdc_dir $::env(NRU_BSTEP_CONSTRAINTS)
@@ -29,15 +29,25 @@ foreach mode $modes {
 }
 set_mode func
 
-# Parasitics as sign-off extracts them, for every scene of each corner
-dict for {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+# Parasitics as sign-off extracts them, for every scene of each corner. This tool's own extraction read up to 45 ps
+# more hold slack and 5% less slew than sign-off's on the same layout, so the extraction of sign-off's timer runs on
+# a DEF of each round, one process a corner.
+set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
 proc extract_corners {} {
+    write_def $::out_dir/eco_round.def
+    set jobs {}
+    set waits {}
     foreach corner $::corners {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [dict get $::extraction_rules_by_corner $corner]
-        write_spef $::out_dir/eco.$corner.spef
-        read_spef -corner $corner $::out_dir/eco.$corner.spef
-        foreach mode [lrange $::modes 1 end] { read_spef -corner ${mode}_$corner $::out_dir/eco.$corner.spef }
+        set name [dict get $::corner_names $corner]
+        lappend jobs "NRU_LAYOUT=$::out_dir/eco_round.def NRU_CORNERS=$name NRU_OUT=$::out_dir/parasitics"
+        lappend jobs "$::env(NRU_EXTRACT_RUN) scripts/extract_corners.tcl > $::out_dir/extract_$name.log 2>&1 & $corner=\$!;"
+        lappend waits "wait \$$corner"
+    }
+    exec sh -c "[join $jobs { }] [join $waits { && }]"
+    foreach corner $::corners {
+        set spef $::out_dir/parasitics/[dict get $::corner_names $corner].spef
+        read_spef -corner $corner $spef
+        foreach mode [lrange $::modes 1 end] { read_spef -corner ${mode}_$corner $spef }
     }
 }
 
@@ -162,23 +172,24 @@ for {set round 1} {1} {incr round} {
     set status [eco_status "round $round"]
     if {$round == 1} { set a_step_status $status }
     set electrical [expr {[dict get $status slew] + [dict get $status capacitance] + [dict get $status fanout]}]
-    set setup_worse [expr {[dict get $status setup_func] < 0 && [dict get $status setup_func] < [dict get $a_step_status setup_func] - 0.01}]
-    if {($electrical == 0 && [dict get $status hold] >= 0 && !$setup_worse) || $round > $eco_rounds} { break }
+    set setup_worse [expr {[dict get $status setup_func] < 0 && [dict get $status setup_func] < [dict get $a_step_status setup_func]}]
+    if {($electrical == 0 && [dict get $status hold] >= $eco_hold_guard && !$setup_worse) || $round > $eco_rounds} { break }
 
     set before_round [cell_record]
     set long_nets [violating_nets]
     global_route -start_incremental
-    buffer_detours $long_nets
+    buffer_along_routes $long_nets
     upsize_port_buffers $long_nets
     if {$electrical > 0} {
         repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     }
-    if {$setup_worse} {
+    # Setup is repaired in every round where it misses, so that no path ends up worse than in the A-step.
+    if {[dict get $status setup_func] < 0} {
         repair_timing -setup -setup_margin 0 -sequence $eco_setup_moves -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal -skip_remap -skip_cell_moves -copy_registers off
     }
-    if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down {*}$hold_options
+    if {[worst_slack -min] < $eco_hold_guard} {
+        repair_timing -hold -hold_margin $eco_hold_guard -hold_beyond $eco_hold_margin -skip_size_down {*}$hold_options
     }
 
     # Only new and resized cells may move, and no further than the limit; cells that a repair moved go back.
@@ -238,9 +249,14 @@ for {set round 1} {1} {incr round} {
     if {[llength $first_nets]} { set route_options [list -first_nets $first_nets] }
     set route_violations [route_clean $out_dir/reports/round_$round.drc.rpt $route_options]
 
-    # Long rerouted nets can break antenna rules again.
+    # Long rerouted nets can break antenna rules again. Diodes go into free sites only.
     if {[check_antennas] > 0} {
+        foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
         repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        foreach inst [[block] getInsts] {
+            set name [$inst getName]
+            $inst setPlacementStatus [expr {[dict exists $original_status $name] ? [dict get $original_status $name] : "PLACED"}]
+        }
         set route_violations [route_clean $out_dir/reports/round_${round}_antenna.drc.rpt]
     }
 }
@@ -252,7 +268,7 @@ set placement_fault [catch { check_placement -verbose -report_file_name $out_dir
 foreach inst [[block] getInsts] { $inst setDoNotTouch 0 }
 foreach inst $held_by_a_step { $inst setDoNotTouch 1 }
 foreach name [dict keys $clock_nets] { [[block] findNet $name] setDoNotTouch 0 }
-file delete {*}[lmap corner $corners { file join $out_dir eco.$corner.spef }]
+file delete -force $out_dir/eco_round.def $out_dir/parasitics
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 

@@ -1,4 +1,4 @@
-# Helpers of the B-step ECO: buffers along detoured routes, port buffers, and routes without violations
+# Helpers of the B-step ECO: buffers along routed wires, port buffers, and routes without violations
 
 # Routed wire of a net as straight segments {x1 y1 x2 y2}, in database units
 proc route_segments {net} {
@@ -103,9 +103,11 @@ proc iterm_point {iterm} {
     return [list $x $y]
 }
 
-# A net that congestion sent far round a macro still breaks the slew limit once buffered on an estimate of a straight
-# wire. It gets buffers along the way that it was actually routed, so that its parts and their estimates follow that way.
-proc buffer_detours {net_names} {
+# A long net that still breaks the slew limit once repaired on estimates was mostly sent round a macro by congestion,
+# so its wire is far longer than the straight line that the estimate takes. It gets a buffer every step along the
+# way that it was actually routed to its farthest loads, so that its parts and their estimates follow that way.
+# Antenna diodes stay with the driver's part.
+proc buffer_along_routes {net_names} {
     set inserted 0
     foreach name $net_names {
         set net [[block] findNet $name]
@@ -113,7 +115,11 @@ proc buffer_detours {net_names} {
         set driver {}
         set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+                lappend loads $iterm
+            }
         }
         if {$driver eq "" || ![llength $loads]} continue
         set from [iterm_point $driver]
@@ -124,27 +130,37 @@ proc buffer_detours {net_names} {
             if {$far eq "" || $gap > [lindex $far 0]} { set far [list $gap $point] }
         }
         lassign $far direct to
-        # Only a net whose loads lie together at its far end is split, so that no load gets the whole chain.
-        set spread 0
+        # Only the loads that lie together at the far end go behind the new buffers; the others keep the driver.
+        set far_loads {}
         foreach load $loads {
             set point [iterm_point $load]
-            set spread [expr {max($spread, abs([lindex $point 0] - [lindex $to 0]) + abs([lindex $point 1] - [lindex $to 1]))}]
+            if {abs([lindex $point 0] - [lindex $to 0]) + abs([lindex $point 1] - [lindex $to 1]) <= [to_dbu $::eco_route_spread]} {
+                lappend far_loads $load
+            }
         }
+        set loads $far_loads
         set routed [[$net getWire] getLength]
-        if {$spread > [to_dbu $::eco_detour_spread] || $routed < $::eco_detour_ratio * $direct || $routed < [to_dbu $::eco_detour_step]} continue
+        if {$routed < [to_dbu $::eco_route_step]} continue
         set path [route_path [route_segments $net] $from $to]
-        set points [points_along $path [to_dbu $::eco_detour_step]]
+        set points [points_along $path [to_dbu $::eco_route_step]]
         # The last point may lie at the loads.
-        if {[llength $points] && [expr {abs([lindex $points end 0] - [lindex $to 0]) + abs([lindex $points end 1] - [lindex $to 1])}] < [to_dbu [expr {$::eco_detour_step / 2.0}]]} {
+        if {[llength $points] && [expr {abs([lindex $points end 0] - [lindex $to 0]) + abs([lindex $points end 1] - [lindex $to 1])}] < [to_dbu [expr {$::eco_route_step / 2.0}]]} {
             set points [lrange $points 0 end-1]
         }
+        if {![llength $points]} continue
         set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+        # A frozen load (an SRAM, a register) only gets its pin on the new net.
+        set held {}
+        foreach load $loads {
+            if {[[$load getInst] isDoNotTouch]} { lappend held [$load getInst]; [$load getInst] setDoNotTouch 0 }
+        }
         foreach point [lreverse $points] {
-            set buffer [insert_buffer -buffer_cell $::eco_detour_buffer -load_pins $pins \
+            set buffer [insert_buffer -buffer_cell $::eco_route_buffer -load_pins $pins \
                 -location [list [to_um [lindex $point 0]] [to_um [lindex $point 1]]] -buffer_name eco_route -net_name eco_route]
             set pins [get_pins [get_full_name $buffer]/A]
             incr inserted
         }
+        foreach inst $held { $inst setDoNotTouch 1 }
         puts [format "eco: %s routed %.0f um for %.0f um apart, %d buffers along its route" $name [to_um $routed] [to_um $direct] [llength $points]]
     }
     return $inserted
