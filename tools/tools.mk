@@ -16,8 +16,9 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 # Options of the place-and-route tool beyond OpenROAD's
 export NRU_TOOL_OPTIONS := tools/pnr_options.tcl
 
-# Equivalence of a gate netlist with the RTL
+# Equivalence of a gate netlist with the RTL, and of the B-step's routed netlist with the A-step's
 EQUIV_RUN = tools/equivalence.sh
+EQUIV_STEPS_RUN = tools/equivalence_steps.sh
 
 # Every tool that the flow calls must answer
 check-tools:
