@@ -9,7 +9,7 @@ SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 .PHONY: bstep bstep-constraints bstep-before bstep-gds bstep-timing bstep-compare test-compare-steps \
-	bstep-hold-share
+	bstep-hold-share bstep-equivalence test-bstep-equivalence
 
 # Parasitics at the sign-off corners, then slack, slew and load in every mode, one corner a session:
 # $(1) layout, $(2) folder, $(3) the layout's stamp, $(4) mode files, $(5) their stamp
@@ -21,7 +21,7 @@ define step_timing
 	  "rm -f $(2)/timing.txt; for corner in $(SIGNOFF_CORNERS); do \
 	     NRU_CORNER=\$$corner NRU_LAYOUT=$(1) NRU_SPEF_DIR=$(2)/spef NRU_SDC_DIR=$(4) $(PNR_RUN) scripts/step_timing.tcl \
 	       > $(2)/timing_\$$corner.log 2>&1 || exit 1; \
-	     grep -E '^(timing|electrical)' $(2)/timing_\$$corner.log >> $(2)/timing.txt; done" \
+	     grep -E '^(timing|electrical|latency)' $(2)/timing_\$$corner.log >> $(2)/timing.txt; done" \
 	  scripts/step_timing.tcl flow/settings.tcl $(2)/spef.stamp $(5)
 	@cat $(2)/timing.txt
 endef
@@ -73,3 +73,21 @@ test-compare-steps: bstep
 
 bstep-hold-share: bstep
 	python3 scripts/hold_share.py --def $(BSTEP_FINAL).def --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --limit 0.02
+
+# The B-step's routed netlist against the A-step's
+BSTEP_EQUIVALENCE := $(BSTEP)/equivalence
+bstep-equivalence: bstep
+	@mkdir -p $(BSTEP_EQUIVALENCE)
+	NRU_DEF=$(FINAL).def NRU_OUT=$(BSTEP_EQUIVALENCE)/a_step.v $(VIEW_RUN) scripts/write_netlist.tcl > $(BSTEP_EQUIVALENCE)/a_step.log 2>&1
+	NRU_DEF=$(BSTEP_FINAL).def NRU_OUT=$(BSTEP_EQUIVALENCE)/b_step.v $(VIEW_RUN) scripts/write_netlist.tcl > $(BSTEP_EQUIVALENCE)/b_step.log 2>&1
+	THREADS=$(THREADS) NRU_VIEWS=$(VIEWS) $(EQUIV_STEPS_RUN) $(BSTEP_EQUIVALENCE)/a_step.v $(BSTEP_EQUIVALENCE)/b_step.v $(BSTEP_EQUIVALENCE)/run
+
+# The proof must fail on a B-step netlist in which one AND gate has become an OR gate
+test-bstep-equivalence: bstep-equivalence
+	@sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(BSTEP_EQUIVALENCE)/b_step.v > $(BSTEP_EQUIVALENCE)/b_step_bad.v
+	@if cmp -s $(BSTEP_EQUIVALENCE)/b_step.v $(BSTEP_EQUIVALENCE)/b_step_bad.v; then echo "no AND gate to change"; exit 1; fi
+	@if THREADS=$(THREADS) NRU_VIEWS=$(VIEWS) $(EQUIV_STEPS_RUN) $(BSTEP_EQUIVALENCE)/a_step.v $(BSTEP_EQUIVALENCE)/b_step_bad.v \
+	    $(BSTEP_EQUIVALENCE)/bad > $(BSTEP_EQUIVALENCE)/bad.log 2>&1; then \
+	  echo "equivalence of the steps passed a changed netlist"; exit 1; fi
+	@tail -2 $(BSTEP_EQUIVALENCE)/bad.log
+	@echo "equivalence of the steps: changed netlist refused"

@@ -52,6 +52,8 @@ foreach mode $modes {
         [worst_slack -min -scene $scene($mode)] [failing_ends min $scene($mode)]]
 }
 set main $scene([lindex $modes 0])
+# Mean clock arrival at the registers, from which the port budgets count
+puts [format "latency %-12s clk %.3f ns   ring_clk %.3f ns" $corner [mean_clock_arrival clk $main] [mean_clock_arrival ring_clk $main]]
 puts [format "electrical %-12s slew %4d pins   capacitance %4d pins   fanout %4d pins" $corner \
     [violators max_slew $main] [violators max_capacitance $main] [violators max_fanout $main]]
 report_check_types -max_slew -max_capacitance -violators -scenes $main
