@@ -28,24 +28,24 @@ export NRU_NETLIST := $(NETLIST)
 STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail cts grt drt fill eco
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
-.PHONY: all views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
+.PHONY: all sram-views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
 	gds final check-clock test-check-clock hold-share signoff-inputs scan-check test-scan-check
 all: layout reports check-layout
 
 # Run-time SRAM views
-views:
+sram-views:
 	@$(RUN) $(VIEWS)/views.stamp $(VIEWS)/views.log $(VIEWS)/$(SRAM).lef \
 	  "python3 scripts/sram_views.py --lib $(SRAM_LIB) --lef $(SRAM_LEF) --out $(VIEWS)" \
 	  scripts/sram_views.py $(SRAM_LIB) $(SRAM_LEF)
 
 # Synthesis at the slow corner
-synth: views
+synth: sram-views
 	@$(RUN) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.out $(NETLIST) \
 	  "NRU_SYNTH_DIR=$(SYNTH_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_PARAMETERS='$(PARAMETERS)' NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN)" \
 	  $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
 
 # Cell counts by unit, from a second synthesis that keeps every module
-synth-units: views
+synth-units: sram-views
 	@$(RUN) $(UNITS_DIR)/units.stamp $(UNITS_DIR)/synth.out $(UNITS_DIR)/units.txt \
 	  "NRU_KEEP_MODULES=1 NRU_SYNTH_DIR=$(UNITS_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_PARAMETERS='$(PARAMETERS)' NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN) && \
 	   python3 scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) 3 > $(UNITS_DIR)/units.txt" \
@@ -208,3 +208,4 @@ check-layout-ci: detail
 	python3 scripts/pending_gate.py --pending signoff/pending --items 20 $(BUILD)/check_layout.log
 
 include eco/bstep.mk
+include handoff.mk
