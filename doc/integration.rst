@@ -83,3 +83,117 @@ Host software
 The host must treat "not interned" as a normal case, wait for an
 identifier's export before it looks the identifier up, and after a clear read
 the export buffer empty and write RESUME before new traffic is accepted.
+
+Hand-off views
+--------------
+
+Both steps are handed over as the same set of views, which ``make views``
+builds from each step's routed database into ``build/flow/handoff/a-step``
+and ``build/flow/handoff/b-step``. None of them is committed.
+
+============================  ===============================================================
+view                          content
+============================  ===============================================================
+``gds/nru.gds``               the merged layout, cells and SRAMs included; pins on datatypes
+                              16 and 20
+``lef/nru.lef``               abstract with every pin, its antenna figures, and obstructions
+                              on met1 to met4
+``lib/nru_CORNER.lib``        timing model in the functional mode at ``ss_100C_1v60``,
+                              ``tt_025C_1v80`` and ``ff_n40C_1v95``, the clock tree's delay
+                              included
+``netlist/nru.v``             routed netlist without supplies, taps, fill and decap, for
+                              simulation and timing
+``netlist/nru_supplies.v``    routed netlist with every cell and its supply pins, for LVS
+``spef/CORNER.spef``          parasitics at each corner from the kit's calibre rules (maximum
+                              at ss, nominal at tt, minimum at ff) with sign-off's via
+                              resistances
+``sdc/nru_MODE.sdc``          constraints of ``func``, ``shift`` and ``capture`` as sign-off
+                              reads them, with the port delays resolved against the layout's
+                              clock tree at the slow corner
+============================  ===============================================================
+
+Each Liberty view is written in a session that has only its own corner
+loaded. With several corners in one session the fast view takes the slow
+corner's clock-to-output delays, which would hide hold misses at the chip.
+The views are written from mode files without ``set_driving_cell``, because
+the model would otherwise count the input driver into every arc.
+
+The chip must provide the following.
+
+- Clock latency. The port budgets count from the mean arrival of the clock at
+  the port registers, so the neighbours' port registers must be clocked with
+  the latencies below, within the skew budget. They are measured on the
+  sign-off's parasitics of each step (``make bstep-before`` and
+  ``make bstep-timing`` print them).
+
+  ==============  ================  ================  ================
+  clock           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+  ==============  ================  ================  ================
+  ``clk``         6.45 ns           3.58 ns           2.36 ns
+  ``ring_clk``    1.24 ns           0.70 ns           0.47 ns
+  ==============  ================  ================  ================
+
+  The B-step's latencies are within 15 ps of these. The slow corner's
+  ``clk`` latency is over the 4.5 ns target (see ``signoff/pending``), and
+  the chip's tree must still match it.
+
+- Pin map. Signal pins sit on the edges as below (span along the edge from
+  the die's lower left corner, measured on the A-step's layout; the LEF is
+  the reference).
+
+  =====  =====  ==============================================  ========  ====================
+  edge   layer  pins                                            count     span (um)
+  =====  =====  ==============================================  ========  ====================
+  west   met3   ``clk``, ``rst_n``                              2         58 to 60
+  west   met3   name lanes (``name_*``), lane 0 to the north    807       239 to 1,782
+  east   met3   ``result_valid``, ``result_data``,              90        66 to 2,101
+                ``result_ready``
+  north  met2   ``export_*``                                    132       2,383 to 3,064
+  south  met2   ``scan_in``, ``scan_out``, ``scan_en``,          66        81 to 792
+                ``test_mode``
+  south  met2   ring (``ring_*``)                               20        649 to 717
+  =====  =====  ==============================================  ========  ====================
+
+- Supply. The met5 straps are the block's supply pins: 38 for ``VSS`` with
+  centres from y = 24.68 um and 38 for ``VDD`` from y = 52.28 um, each every
+  55.2 um, so the two alternate every 27.6 um. Every strap is fed at both of
+  its ends, at x = 1.0 um and x = 3,174.38 um, and the chip's grid must
+  continue them there. The static drop was computed with exactly these feed
+  points.
+
+- Test. The tester drives the scan ports as the Scan section above says,
+  in the two modes that ``sdc/nru_shift.sdc`` and ``sdc/nru_capture.sdc``
+  constrain. Capture holds ``scan_en`` low and ``test_mode`` high. The
+  chains enter on ``scan_in[31:0]`` and leave on ``scan_out[31:0]``, chain 31
+  being the ``ring_clk`` one, and the longest is 789 flops.
+
+- Ring. The ring master drives ``ring_in_data[7:0]``, ``ring_in_frame`` and
+  ``ring_rst_n`` and samples ``ring_out_data[7:0]`` and ``ring_out_frame``,
+  all on ``ring_clk``, with 16 ns of the 40 ns period outside the block.
+
+B-step
+------
+
+The B-step is the industrial-temperature version of the same block. It is
+made by an ECO (``eco/bstep.tcl``) on the routed A-step database and has
+its own sign-off configuration, ``signoff/nru_b.toml``. Only two
+constraints change, appended to each mode file by ``eco/bstep.sdc``: the
+hold uncertainty rises from 40 to 60 ps on both clocks, for aging margin,
+and the transition limit falls from 1.2 to 0.8 ns on every net, clocks
+included.
+
+The ECO changes no logic, so both steps have the same ports, pin shapes,
+outline, supply straps, clock tree, registers and scan chains, and the
+B-step's netlist is proved equal to the A-step's register by register. It
+only sizes cells, adds buffers and delay cells, and moves new and resized
+cells, at most 3,000 instances in all and none further than 10 um
+(``scripts/compare_steps.py`` checks both). An integration that has placed
+the A-step can therefore take the B-step's views without any change to its
+floorplan, grid or pin routing.
+
+The views that differ are the GDS, the netlists, the SPEF, the Liberty
+models (slightly different delays, and a 0.8 ns transition limit on the
+pins) and the SDC (the two constraints above). The chip must meet the
+B-step's tighter limits on its side too: the B-step's input pins assume a
+transition of at most 0.8 ns, and its hold checks at the ports use 60 ps
+of uncertainty.
