@@ -1,0 +1,73 @@
+B-step ECO on the routed A-step layout
+======================================
+
+The B-step raises hold uncertainty to 60 ps and cuts the transition limit to
+0.8 ns. We measured the routed A-step layout against the B-step's constraints
+(``make bstep-before``), ran the ECO (``make bstep``, 472 s on 4 threads),
+and timed the result on the same extraction as sign-off
+(``make bstep-timing``). The A-step layout came from the flow at commit
+3a9f376, rebuilt in ``/var/cache/nru/bstep/flow``.
+
+First tries
+-----------
+
+The first ECO repaired slew on the router's own extraction and did not
+converge: 46 pins fell to 33, 20 and 15 over three rounds, and each round
+made setup worse (-0.74 to -1.34 ns). The remaining nets were routed about
+2,400 um for pins 200 to 300 um apart, sent round copy A's macro 2 by the
+congestion at the mouth of the channel between its rows. repair_design buffers
+on a straight estimate, so every round's new buffers were routed round the
+macro again. The ECO now decodes such a net's wire and puts a buffer every
+600 um along the way it was actually routed, which took the count to zero in
+three rounds.
+
+The router's own extraction then read the result clean, but sign-off found
+hold at -0.018 ns on 5 ends at ``ff_n40C_1v95`` and one pin at 0.84 ns. With
+sign-off's SPEF the router's timer gave exactly sign-off's figures, so the
+difference lies in the extraction. The ECO now extracts each round with the
+same tool and rules as sign-off. Padding every end under 50 ps of hold, as
+the A-step's ECO does, took about 750 cells there (and 18,800 under 60 ps on
+the router's extraction), so only ends under a 25 ps guard are padded.
+
+Result
+------
+
+=============================================  ==================  ==================
+item (sign-off's extraction, one corner a      A-step layout,      B-step
+session)                                       B-step constraints
+=============================================  ==================  ==================
+pins over 0.8 ns, ss / tt / ff                 50 / 22 / 10        0 / 0 / 0
+pins over their load limit, ss                 5                   0
+hold, ff, every mode (60 ps)                   -0.015 ns, 4 ends   +0.006 ns
+hold, ss, every mode                           +0.110 ns           +0.116 ns
+setup, func, ss                                -0.728 ns, 149      -0.712 ns, 19
+setup, shift and capture, ss                   +2.320 ns           +2.320 ns
+instances added / resized / moved                                  234 / 80 / 0
+largest move (Manhattan)                                           9.16 um
+hold buffers (``scripts/hold_share.py``)       1.15%               1.20%
+=============================================  ==================  ==================
+
+``scripts/bstep_counts.tcl`` on the A-step layout gives the figures of R04
+again: 50 pins over 0.8 ns at ss_100C_1v60 and 3 hold endpoints under 20 ps
+at ff_n40C_1v95. Of the 80 resized cells, 15 moved as well, by at most
+9.16 um; no unchanged cell moved. The step comparison passes every frozen
+object, and the equivalence checker proved the B-step's netlist equal to the
+A-step's, 24,783 registers paired.
+
+Sign-off of ``signoff/nru_b.toml`` with ``--only slack,electrical``::
+
+    PASS  electrical   28 of 28 items passed, 397 s
+    FAIL  slack        71 of 72 items passed, 399 s
+            fail setup/func/ss_100C_1v60: -0.71367 ns (at least 0), u_core.u_allocator.s6_new[0]$_DFFE_PP0P_/Q
+            to u_core.u_table.g_copy[0].g_macro[1].u_sram.u_macro/addr0[6]; 19 of 50007 endpoints miss
+    figures: period_ns=9.259 setup_slack_ns=-0.71367 hold_slack_ns=0.005613
+
+The setup miss is the A-step's (the re-read select into the SRAM address,
+see R04), and the worst path now runs through the buffers that the ECO put
+along that address net. Setup within a round swung from -2.2 ns after the
+first round's buffers to -0.71 ns after five rounds of sizing, so the end
+figure depends on the round count (-0.75 ns with eight rounds).
+
+Not run: the rest of the B-step's sign-off (frozen, goals, equiv, rtl,
+antenna, routing, drc, lvs, ir and the function group), the scan shift
+simulation and the clock check on the B-step layout.
