@@ -28,24 +28,24 @@ export NRU_NETLIST := $(NETLIST)
 STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair detail cts grt drt fill eco
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
-.PHONY: all views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
+.PHONY: all sram-views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
 	gds final check-clock test-check-clock hold-share signoff-inputs scan-check test-scan-check
 all: layout reports check-layout
 
 # Run-time SRAM views
-views:
+sram-views:
 	@$(RUN) $(VIEWS)/views.stamp $(VIEWS)/views.log $(VIEWS)/$(SRAM).lef \
 	  "python3 scripts/sram_views.py --lib $(SRAM_LIB) --lef $(SRAM_LEF) --out $(VIEWS)" \
 	  scripts/sram_views.py $(SRAM_LIB) $(SRAM_LEF)
 
 # Synthesis at the slow corner
-synth: views
+synth: sram-views
 	@$(RUN) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.out $(NETLIST) \
 	  "NRU_SYNTH_DIR=$(SYNTH_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_PARAMETERS='$(PARAMETERS)' NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN)" \
 	  $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp
 
 # Cell counts by unit, from a second synthesis that keeps every module
-synth-units: views
+synth-units: sram-views
 	@$(RUN) $(UNITS_DIR)/units.stamp $(UNITS_DIR)/synth.out $(UNITS_DIR)/units.txt \
 	  "NRU_KEEP_MODULES=1 NRU_SYNTH_DIR=$(UNITS_DIR) NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_PARAMETERS='$(PARAMETERS)' NRU_RTL='$(RTL_FILES)' $(SYNTH_RUN) && \
 	   python3 scripts/unit_cells.py $(UNITS_DIR)/$(TOP).v $(TOP) 3 > $(UNITS_DIR)/units.txt" \
@@ -103,13 +103,13 @@ early: detail
 # Final layout: the ECO stage's database, its DEF and the merged GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 FINAL := $(LAYOUT)/final
+MERGE_GDS = python3 scripts/merge_gds.py --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
+	--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 gds: eco
 	@$(RUN) $(LAYOUT)/gds.stamp $(LAYOUT)/gds.out $(FINAL).gds \
 	  "cp $(LAYOUT)/15_eco.odb $(FINAL).odb && cp $(LAYOUT)/15_eco.def $(FINAL).def && \
-	   python3 scripts/merge_gds.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
-	     --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
-	     --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds \
-	     --out $(FINAL).gds" \
+	   $(MERGE_GDS) --def $(FINAL).def --out $(FINAL).gds" \
 	  scripts/merge_gds.py $(LAYOUT)/15_eco.stamp
 final: gds
 
@@ -238,3 +238,6 @@ signoff: gds
 check-layout-ci: detail
 	@NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout.log 2>&1; \
 	python3 scripts/pending_gate.py --pending signoff/pending --items 20 $(BUILD)/check_layout.log
+
+include eco/bstep.mk
+include handoff.mk
