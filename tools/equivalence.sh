@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Proves a gate netlist of nru equal to the RTL with eqcheck, in functional mode.
 # Usage: tools/equivalence.sh NETLIST.v OUT_DIR
+# Registers are paired one to one; the copies of clock gates that the clock trunk makes stand for their
+# original (cloned_gates), which the unpaired search could not relate.
 # The scan outputs are taken off both designs and scan_en and test_mode held at 0,
 # because the RTL has no chains. eqcheck refuses symbolic links in its paths and
 # inputs in its working folder, so it runs in the real folder with inputs below it.
@@ -27,6 +29,8 @@ verilog_design1_top: 'nru'
 verilog_design2_top: 'nru'
 liberty_files: ['$slow_lib', '$sram_lib']
 mode: replace
+registers: paired
+cloned_gates: allow
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
