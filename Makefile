@@ -221,8 +221,9 @@ test-flow-gate: gds
 	@echo "flow gate: layout without wires and a tightened slew limit refused"
 
 # Every level from a clean checkout to GDS, the whole sign-off and the project's own checks
-# The whole sign-off, then every own check; each runs whatever the others gave, and the target fails if any
-# failed. SIGNOFF_ARGS may add --record or --release.
+# The whole sign-off of the A-step and every own check, then the B-step's ECO, its sign-off and its checks;
+# each runs whatever the others gave, and the target fails if any failed. SIGNOFF_ARGS may add --record or
+# --release.
 SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
@@ -232,6 +233,11 @@ signoff: gds
 	done; \
 	$(MAKE) check-clock CLOCK_SPEF=build/signoff/$(TOP)/parasitics THREADS=$(THREADS) || status=1; \
 	$(MAKE) -f tools/sim.mk sim-xcheck || status=1; \
+	$(MAKE) bstep-gds THREADS=$(THREADS) || status=1; \
+	signoff run signoff/$(TOP)_b.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_b || status=1; \
+	for check in bstep-compare test-compare-steps bstep-equivalence bstep-hold-share; do \
+	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
+	done; \
 	exit $$status
 
 # CI's form of the layout check: a miss passes only where signoff/pending lists it

@@ -10,4 +10,4 @@ read_def $::env(NRU_DEF)
 foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -resolution 2 $::env(NRU_IMAGE)
+save_image -resolution 5 $::env(NRU_IMAGE)

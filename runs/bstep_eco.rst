@@ -71,3 +71,20 @@ figure depends on the round count (-0.75 ns with eight rounds).
 Not run: the rest of the B-step's sign-off (frozen, goals, equiv, rtl,
 antenna, routing, drc, lvs, ir and the function group), the scan shift
 simulation and the clock check on the B-step layout.
+
+On the R06 layout
+-----------------
+
+The same ECO, run on the A-step layout of run R06 (commit ecda404, the
+registered SRAM pins and the clock trunk), did not converge. Its rounds read::
+
+    eco round 1: 41 slew, 0 capacitance, 0 fanout pins over; setup func -0.939, shift 2.790, capture 2.790; hold func 0.023
+    eco round 2: 56 slew, 3 capacitance, 0 fanout pins over; setup func -10.413, shift 2.790, capture 2.790; hold func 0.025
+    eco round 3: 157 slew, 26 capacitance, 0 fanout pins over; setup func -15.328, shift 2.790, capture 2.790; hold func 0.028
+    eco round 4: 358 slew, 67 capacitance, 0 fanout pins over; setup func -31.056, shift -0.596, capture -0.596; hold func 0.028
+    eco round 4: 719 added, 692 resized, 117 moved, 1968 nets rerouted
+
+The run was stopped in its fifth round. The cause was not found; the rounds'
+edits on this layout (buffers along routed detours at the capture bands'
+mouths, where the A-step's own misses lie) make each extraction worse rather
+than better. No sign-off of ``signoff/nru_b.toml`` ran on this layout.

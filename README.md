@@ -7,48 +7,51 @@ identifier through a symbol table kept in two copies of four 512x32 SRAMs,
 resolves namespace prefixes against a 32-entry binding stack per lane, and
 returns a 28-bit result per string. New strings leave for the host through a
 128-bit export buffer of four more SRAMs. It is one flat block in sky130
-(sky130hd cells) at 108 MHz, of about 74,000 cells.
+(sky130hd cells) at 108 MHz, of about 77,000 cells, delivered in two steps:
+the A-step and an industrial-temperature B-step made from it by a scripted
+ECO (see [doc/integration.rst](doc/integration.rst)).
 
 ![layout](doc/layout.png)
 
-The routed layout of run R04: the lane region to the west, the twelve SRAMs
-to the east (drawn by `flow/image.tcl` from the final DEF).
+The routed A-step layout of run R06 (commit 7a77103): the lane region to the
+west, the twelve SRAMs to the east (drawn by `flow/image.tcl` from the final
+DEF; the picture leaves out supply wires and does not mark the clock trunk).
 
 ## Status
 
-Not signed off. The last whole run of the sign-off command (run R04, layout
-built from commit 18d4f1f) ends in SIGNOFF FAIL with three checks failing, all
-listed in [signoff/pending](signoff/pending) with their figures: setup at the
-slow corner, slew and capacitance on a few ECO buffers, and one antenna net.
-RTL freeze is declared at commit b9646ee: later RTL changes need a reason
-from a report, a review or a failing test. The first such reason is already
-known: run R04's setup miss asks for the table's re-read select to be
-registered (see [runs/r04_closing_signoff.rst](runs/r04_closing_signoff.rst)).
-At freeze the outline is 3,175.38 by 2,117.12 um (3:2, 6.72 mm2), which gives
-56.5% on the area open to cells at placement.
+Not signed off. The last whole run of the sign-off command on the A-step
+(run R06, a clean build of commit 7a77103, record in
+[runs/r06_trunk_signoff.rst](runs/r06_trunk_signoff.rst)) ends in SIGNOFF FAIL:
+25 checks pass, `clocks` fails on the skew of three port registers, and
+`slack` and `electrical` are open on listed misses. Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. The RTL was
+changed after freeze for R04's setup miss: every SRAM pin now comes from a
+register beside its macro, with a fetch cycle in S4 (hit latency 12). The B-step
+is described below.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup, func, ss_100C_1v60, 5% OCV, 280 ps | >= 0 | -0.730 ns (149 endpoints) | R04 | open |
-| setup, func, tt / ff | >= 0 | +1.57 / +2.41 ns | R04 | met |
-| hold, every mode and corner, 40 ps | >= 0 | +0.005 ns worst (ff) | R04 | met |
-| shift and capture modes, 25 MHz | >= 0 | setup +2.32 ns, hold and removal met | R04 | met |
-| throughput, workload | >= 98% | 99.98% | R04 bench | met |
-| hit latency | <= 12 cycles | 11 | R04 bench | met |
-| clock insertion delay, SRAM pins included | <= 4.5 ns | 6.88 ns ss, 2.53 ns ff (own check) | R04 | open |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.86 ns ss, 0.28 ns ff (own check) | R04 | open |
-| max transition | <= 1.2 ns | 27 pins over at ss (worst 2.33 ns) | R04 | open |
-| antenna | none | 1 net (ratio 626 of 400) | R04 | open |
-| utilization on the open area | 55% | 56.5% at placement | R04 | met (+-3) |
-| outline | 3:2, <= 7 mm2 | 3,175 x 2,117 um, 6.72 mm2 | R04 | met |
-| signal layers | met1 to met4 | met1 to met4, met5 supply only | R04 | met |
-| static IR drop, 5 mW a macro | <= 3% | 0.63% | R04 | met |
-| hold buffers | < 2% of cell area | 1.15% | R04 | met |
-| scan chains | <= 1,000 flops | 32 chains, longest 789, all flushed | R04 | met |
-| cells | about 80,000 | 73,955 synthesized (three lanes, run R01) | R04 | met |
-| DRC, LVS, router | clean | 0, pass, 0 | R04 | met |
-| equivalence, routed netlist to RTL | proved | proved | R04 | met |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 98.4% branches; 28 of 30, 20 of 20 | R04 | met |
+| setup, func, ss_100C_1v60, 5% OCV, 280 ps | >= 0 | -0.935 ns (27 endpoints) | R06 | open |
+| setup, func, tt / ff | >= 0 | +1.71 / +2.62 ns | R06 | met |
+| hold, every mode and corner, 40 ps | >= 0 | +0.043 ns worst (ff) | R06 | met |
+| shift and capture modes, 25 MHz | >= 0 | setup +2.79 ns, hold met | R06 | met |
+| throughput, workload | >= 98% | 99.98% | R06 bench | met |
+| hit latency | <= 12 cycles | 12 | R06 bench | met |
+| clock insertion delay, SRAM pins included | <= 4.5 ns | 3.74 ns ss (own check) | R06 | met |
+| clock skew, SRAM pins included | <= 0.7 ns | 1.06 ns ss (own check) | R06 | open |
+| port registers near the mean clock arrival | <= 0.5 ns | 0.526 ns, 3 of 2,468 | R06 | open |
+| max transition | <= 1.2 ns | 2 pins over at ss (worst 1.61 ns) | R06 | open |
+| capacitance, antenna | none over | none | R06 | met |
+| utilization on the open area | 55% +- 3 | 60.6% at placement | R06 | open |
+| outline | 3,175.38 x 2,117.12 um | 6.7227 mm2 | R06 | met |
+| signal layers | met1 to met4 | met1 to met4, met5 supply only | R06 | met |
+| static IR drop, 5 mW a macro | <= 3% | 0.75% | R06 | met |
+| hold buffers | < 2% of cell area | 0.69% | R06 | met |
+| scan chains | <= 1,000 flops | 32 chains, longest 857, all flushed | R06 | met |
+| cells | about 80,000 | 76,863 synthesized | R06 | met |
+| DRC, LVS, router | clean | pass, pass, 0 | R06 | met |
+| equivalence, routed netlist to RTL | proved | sign-off: pass; own check: proved after aa61eab | R06 | met |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 98.5% branches; 29 of 30, 20 of 20 | R06 | met |
 
 The level is flat, so its timing is the block's flat timing. SRAM paths,
 power and IR drop rest on the macro's typical Liberty and are estimates.
@@ -56,14 +59,36 @@ Own checks that stand beside the sign-off: the layout check
 (`scripts/check_layout.tcl`), the clock check (`scripts/check_clock.tcl`),
 the hold-buffer share (`scripts/hold_share.py`), the scan shift simulation
 (`make scan-check`), the four-state X check (`make -f tools/sim.mk
-sim-xcheck`), the flow gate (`scripts/flow_gate.tcl`) and equivalence
-(`make equivalence`). Each has a bad-input target that must fail.
+sim-xcheck`), the flow gate (`scripts/flow_gate.tcl`), equivalence
+(`make equivalence`), and for the B-step the step comparison
+(`scripts/compare_steps.py`). Each has a bad-input target that must fail.
 
-Open beyond the table: the layout check's chain trace stops in one chain at
-detailed placement although the scan simulation of the final netlist shifts
-every chain; two mutants survive (a drain signal whose loss only moves the
-sweep by three cycles, and a stack entry clocked on the other edge, which no
-zero-delay run can see); the B-step ECO has not been started.
+Open beyond the table: mutant 15 (a binding-stack entry clocked on the other
+edge) survives, since an entry is written only while invalid and no
+zero-delay run can see the half cycle; the setup and slew misses come from
+nets detoured round a macro at the west mouth of the capture bands, which
+needs routing room there rather than more repair.
+
+## B-step
+
+The B-step raises the hold uncertainty to 60 ps at both corners and cuts the
+max transition to 0.8 ns on every net. It is a script on the routed A-step
+database (`eco/bstep.tcl`, constraints appended from `eco/bstep.sdc`) that
+may only resize, add buffers and delay cells, and move cells by at most 10 um,
+with at most 3,000 instances changed; `scripts/compare_steps.py` counts the
+changes against the A-step's DEF and refuses any change to a macro, pin,
+flop, clock-tree cell or special net. Its sign-off configuration is
+`signoff/nru_b.toml` with its own limits file.
+
+Not signed off, and no whole sign-off of `nru_b` has run. On the A-step
+layout of commit 3a9f376 (the R04 design) the ECO changed 314 instances (234
+added, 80 resized, none of the unchanged cells moved, largest move 9.16 um),
+left no pin over 0.8 ns, met hold with 60 ps (+0.006 ns at ff) and kept the
+A-step's setup miss (-0.712 ns); the equivalence checker proved its netlist
+equal to the A-step's (record in [runs/bstep_eco.rst](runs/bstep_eco.rst)).
+On the R06 layout, with the clock trunk and the registered SRAM pins, the
+same ECO diverged: setup went from -0.94 to -31 ns and slew pins from 41 to
+358 over four rounds, and the run was stopped. Release 1.0 is not made.
 
 ## Documents
 
@@ -90,10 +115,12 @@ signed off.
 | `signoff run signoff/nru.toml --only lock,design,bench` | the testbench's nine runs under the sign-off |
 | `make -f tools/sim.mk sim` / `sim-xcheck` | the same runs in Verilator, and in four states as the X check |
 | `make all THREADS=8` | synthesis, layout through detailed placement, reports, layout check |
-| `make gds THREADS=8` | everything to the routed, filled and merged GDS (about three minutes) |
+| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about fifteen minutes) |
+| `make bstep-gds THREADS=8` | the B-step ECO on the routed A-step and its GDS |
+| `make views THREADS=8` | the hand-off views of both steps |
 | `make equivalence` | the last netlist against the RTL |
 | `make scan-check` | the scan shift simulation of the final netlist |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
-| `bash .ci/run` | what CI runs |
+| `make signoff` | every stage from a clean checkout, the whole sign-off and own checks of the A-step, then the B-step ECO, its sign-off and its checks |
+| `bash .ci/run` | what CI runs: the A-step only, since with the B-step's ECO and checks it would take well over 30 minutes |
 
 Build output goes to `build/`, which may be a link to a larger disk.
