@@ -46,7 +46,7 @@ bstep: gds bstep-constraints
 	@$(RUN) $(BSTEP_LAYOUT)/eco.stamp $(BSTEP_LAYOUT)/eco.log $(BSTEP_FINAL).odb \
 	  "NRU_ASTEP=$(FINAL).odb NRU_BSTEP=$(BSTEP_LAYOUT) NRU_BSTEP_CONSTRAINTS=$(BSTEP_CONSTRAINTS) NRU_EXTRACT_RUN='$(VIEW_RUN)' \
 	   $(PNR_RUN) eco/bstep.tcl" \
-	  eco/bstep.tcl eco/routes.tcl eco/settings.tcl scripts/extract_corners.tcl $(SETTINGS) $(BSTEP)/constraints.stamp $(LAYOUT)/gds.stamp
+	  eco/bstep.tcl eco/routes.tcl eco/closing.tcl eco/settings.tcl scripts/extract_corners.tcl $(SETTINGS) $(BSTEP)/constraints.stamp $(LAYOUT)/gds.stamp
 	@cat $(BSTEP_LAYOUT)/reports/eco_count.txt
 
 bstep-gds: bstep

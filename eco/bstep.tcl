@@ -4,6 +4,7 @@
 source flow/common.tcl
 source eco/settings.tcl
 source eco/routes.tcl
+source eco/closing.tcl
 set start_time [clock seconds]
 set out_dir $::env(NRU_BSTEP)
 set sdc_dir $::env(NRU_BSTEP_CONSTRAINTS)
@@ -83,6 +84,7 @@ proc eco_status {label} {
         [join [lmap mode $::modes { format "%s %.3f" $mode [dict get $status setup_$mode] }] ", "] \
         [join [lmap mode $::modes { format "%s %.3f" $mode [dict get $status hold_$mode] }] ", "]]
     puts "eco $label: [dict get $status line]"
+    foreach pin [lrange [violating_pins max_slew] 0 9] { puts "eco $label: over the slew limit at $pin" }
     return $status
 }
 
@@ -227,6 +229,8 @@ proc next_drive {master} {
 }
 set long_slow_nets {}
 set upsized {}
+set kept_drive {}
+set grown_from [dict create]
 # A net rerouted off met1 can leave a neighbour on met1 slower than before, and a pass sees only what its own
 # extraction reads, so the passes go on while they find a new net, up to their limit.
 for {set pass 1} {$bstep_long_net_layers ne "" && $pass <= $bstep_long_net_passes} {incr pass} {
@@ -240,11 +244,12 @@ for {set pass 1} {$bstep_long_net_layers ne "" && $pass <= $bstep_long_net_passe
     set_mode func
     set before_fix [cell_record]
     foreach name $slow_nets {
-        if {[dict exists $clock_nets $name] || $name in $long_slow_nets} continue
+        if {[dict exists $clock_nets $name]} continue
         set net [[block] findNet $name]
         if {$net eq "NULL"} continue
         set length [route_length $net]
-        if {$length >= $bstep_long_net_length} {
+        # A long net still over the aimed slew after its new route gets the next drive, as a short one does.
+        if {$length >= $bstep_long_net_length && $name ni $long_slow_nets} {
             lappend long_slow_nets $name
             lappend pass_nets $name
             puts [format "eco: %s, %.0f um routed, is routed again on %s" $name $length $bstep_long_net_layers]
@@ -253,10 +258,11 @@ for {set pass 1} {$bstep_long_net_layers ne "" && $pass <= $bstep_long_net_passe
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[dict exists $frozen [$inst getName]]} continue
+            if {[dict exists $frozen [$inst getName]] || [$inst getName] in $kept_drive} continue
             set bigger [next_drive [$inst getMaster]]
             if {$bigger eq ""} continue
             puts [format "eco: %s, %.0f um routed, its driver %s from %s to %s" $name $length [$inst getName] [[$inst getMaster] getName] $bigger]
+            dict set grown_from [$inst getName] [[$inst getMaster] getName]
             replace_cell [$inst getName] $bigger
             lappend upsized $inst
             lappend pass_upsized $inst
@@ -267,19 +273,48 @@ for {set pass 1} {$bstep_long_net_layers ne "" && $pass <= $bstep_long_net_passe
         break
     }
     if {[llength $pass_upsized]} {
-        foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
+        # Each grown driver is legalized on its own, with its unfrozen neighbours free to move. One that needs a
+        # cell moved further than the limit from its A-step place gets its old drive back, and the cells their
+        # places: beside the trunk's hub the rows are full, and a neighbour went 24.84 um (trial R27).
         set reach [to_dbu $eco_move_limit]
+        set kept {}
         foreach cell $pass_upsized {
+            foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
             set box [$cell getBBox]
+            set free {}
             foreach inst [[block] getInsts] {
                 set other [$inst getBBox]
                 if {[dict exists $frozen [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
                 if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
                     [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
                 $inst setPlacementStatus PLACED
+                lappend free $inst
+            }
+            set placed_at [dict create]
+            foreach inst $free { dict set placed_at [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]] }
+            detailed_placement -max_displacement $eco_move_limit
+            set farthest 0.0
+            foreach inst $free {
+                if {![dict exists $before_fix [$inst getName]]} continue
+                lassign [dict get $before_fix [$inst getName]] master x y
+                lassign [$inst getLocation] new_x new_y
+                set farthest [expr {max($farthest, [to_um [expr {abs($new_x - $x) + abs($new_y - $y)}]])}]
+            }
+            if {$farthest > $eco_move_limit} {
+                foreach inst $free {
+                    lassign [dict get $placed_at [$inst getName]] x y orient
+                    $inst setOrient $orient
+                    $inst setLocation $x $y
+                }
+                replace_cell [$cell getName] [dict get $grown_from [$cell getName]]
+                lappend kept_drive [$cell getName]
+                puts [format "eco: %s keeps its drive, since growing it moved a cell %.2f um" [$cell getName] $farthest]
+            } else {
+                lappend kept $cell
             }
         }
-        detailed_placement -max_displacement $eco_move_limit
+        set upsized [lmap inst $upsized { if {[$inst getName] in $kept_drive} continue; set inst }]
+        set pass_upsized $kept
         foreach inst [[block] getInsts] {
             set name [$inst getName]
             $inst setPlacementStatus [expr {[dict exists $original_status $name] ? [dict get $original_status $name] : "PLACED"}]
@@ -308,6 +343,53 @@ for {set pass 1} {$bstep_long_net_layers ne "" && $pass <= $bstep_long_net_passe
     puts "eco: pass $pass: [llength $pass_nets] long nets over the aimed slew routed again on $bstep_long_net_layers,\
         [llength $pass_upsized] drivers of short nets upsized, [llength [dict get $fix_changes moved]] neighbours moved"
 }
+# Last mends by sizing alone, timed on sign-off's extraction (eco/closing.tcl): the loads of a net still over the
+# aimed slew are sized down where the driver could not grow, and buffers that this ECO added on a path under the
+# setup guard grow. Only the changed cells are legalized, and only their nets are routed again.
+extract_corners
+set before_sizing [cell_record]
+foreach mode $modes { set_mode $mode; set_max_transition $bstep_aimed_transition [current_design] }
+set_mode func
+set slow_nets [lmap name [violating_nets] { if {[dict exists $clock_nets $name]} continue; set name }]
+set lightened [lighten_loads $slow_nets $bstep_aimed_transition $bstep_load_slack_guard $frozen]
+foreach mode $modes { set_mode $mode; set_max_transition $bstep_max_transition [current_design] }
+set_mode func
+set added_names [dict create]
+foreach inst [[block] getInsts] {
+    if {![dict exists $original [$inst getName]]} { dict set added_names [$inst getName] 1 }
+}
+set grown_buffers [grow_added_buffers $added_names $bstep_setup_guard $bstep_sizing_steps]
+if {[dict size $grown_buffers]} {
+    foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
+    set put [dict create]
+    dict for {name from} $grown_buffers {
+        set inst [[block] findInst $name]
+        dict set put $name [$inst getLocation]
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement $eco_move_limit
+    dict for {name from} $grown_buffers {
+        lassign [dict get $put $name] x y
+        lassign [[[block] findInst $name] getLocation] new_x new_y
+        puts [format "eco: grown buffer %s legalized %.2f um from its place" $name [to_um [expr {abs($new_x - $x) + abs($new_y - $y)}]]]
+    }
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        $inst setPlacementStatus [expr {[dict exists $original_status $name] ? [dict get $original_status $name] : "PLACED"}]
+    }
+}
+set sizing_changes [changes_since $before_sizing]
+set touched [signal_nets [concat {*}[dict values $sizing_changes]]]
+if {[llength $touched]} {
+    global_route -start_incremental
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    set route_violations [route_clean $out_dir/reports/sizing.drc.rpt]
+}
+puts "eco: sizing: [llength $lightened] loads sized down, [dict size $grown_buffers] added buffers grown, [llength $touched] nets routed again"
+
 for {set round 1} {1} {incr round} {
     extract_corners
     set status [eco_status "round $round"]

@@ -50,3 +50,11 @@ set eco_port_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc
 
 # Detailed routes repeated on the nets of violations that a route leaves
 set eco_route_retries 2
+
+# Last mends by sizing (eco/closing.tcl). A load is sized down only while the setup slack through it stays above
+# this guard, which covers the few tens of ps that the new route of its nets can cost. Added buffers grow on paths
+# under the setup guard, which covers the 11 ps by which sign-off read the A-step's setup below this extraction
+# (run R31: +0.006 against +0.017 ns); each step grows one buffer on each such path.
+set bstep_load_slack_guard 0.1
+set bstep_setup_guard 0.03
+set bstep_sizing_steps 20
