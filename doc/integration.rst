@@ -94,7 +94,9 @@ Hand-off views
 
 Both steps are handed over as the same set of views, which ``make views``
 builds from each step's routed database into ``build/flow/handoff/a-step``
-and ``build/flow/handoff/b-step``. None of them is committed.
+and ``build/flow/handoff/b-step``. None of them is committed. For release 1.1
+they were built from a build of commit 154ae0e whose final DEFs of both steps
+equal those of its release run R34 (:doc:`../runs/r34_release_1_1`).
 
 ============================  ===============================================================
 view                          content
@@ -139,9 +141,11 @@ The chip must provide the following.
   ==============  ================  ================  ================
 
   These are the mean arrivals at the port registers, without derates, on the
-  A-step layout of commit b4eb341 (run R31: 3.477, 1.933 and 1.297 ns), the
-  same to 10 ps as on the layouts of runs R13 and R15, whose B-step's were
-  within 1 ps of them. The latest sink of ``clk`` at ss, a register, comes at
+  A-step layout of commit b4eb341 (run R31: 3.477, 1.933 and 1.297 ns),
+  whose every sign-off figure the release run of release 1.1 (run R34,
+  commit 154ae0e) repeats to the last digit, port-register skew included;
+  they were not measured again in R34. They are the same to 10 ps as on the
+  layouts of runs R13 and R15, whose B-step's were within 1 ps of them. The latest sink of ``clk`` at ss, a register, comes at
   3.74 ns on the sign-off's parasitics.
 
 - Pin map. Signal pins sit on the edges as below (span along the edge from

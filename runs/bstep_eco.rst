@@ -122,3 +122,51 @@ estimates, only judge after it. Trials on the layout of the A-step's new ECO
 - aimed at 0.8 ns, it left 13 pins that sign-off read at up to 0.877 ns;
   aimed at 0.76 ns, 9 (run R13).
 
+
+On release 1.1's A-step (runs R32 and R33)
+------------------------------------------
+
+On the A-step of commit b4eb341 (run R31) the routed repair and the long-net
+passes left one net over the slew limit, and setup 9 ps under zero on the
+ECO's extraction of sign-off's rules (run R32, recorded in
+[r23_r30_corner_clock.rst](r23_r30_corner_clock.rst) and the list below):
+
+- ``net74639`` is 70 um long, driven by ``remap91842`` (``xnor2_1``) into
+  ``remap96627/B`` (``nor2_4``, 8.7 fF), 0.026 pF in all: 0.961 ns at ss.
+  The rows round the driver, under copy B's macro 0, are full: growing it to
+  ``xnor2_2`` pushed a neighbour 284.7 um, and with only the grown cell free
+  the legalizer's nearest place lay 103 um away. A buffer has no nearer room.
+- The worst setup path (-0.008 ns, ``u_s5_row_part.q[44]``) ran through a
+  chain of four buffers that the routed repair had put on one long net, the
+  last a ``buf_1`` driving 0.033 pF with a 0.887 ns delay.
+
+Commit 9800f0b adds last mends by sizing alone (``eco/closing.tcl``), timed on
+sign-off's extraction of the layout at hand, after the long-net passes: the
+loads of a net still over the aimed 0.76 ns are sized down within their family
+(a smaller cell is no wider, so it keeps its place), one size at a time, while
+0.1 ns of setup slack stays through them; and buffers that this ECO added on a
+path under a 30 ps setup guard grow one drive at a time, while the path's end
+gains. Only the changed cells are legalized, and only their nets routed again.
+
+Run R33 (the B-step of 9800f0b on R31's A-step, 1,360 s on 8 threads)::
+
+    eco: net74639 over the aimed slew, its load remap96627 from sky130_fd_sc_hd__nor2_4 to sky130_fd_sc_hd__nor2_1: 0.738 ns at the driver, 1.427 ns of slack through it
+    eco: setup at u_core.u_allocator.u_s5_row_part.q[44]$_DFF_P_/D from -0.009 to 0.011 ns, buffer load_slew104767 from sky130_fd_sc_hd__buf_1 to sky130_fd_sc_hd__buf_2
+    eco: setup at u_core.u_allocator.u_s5_row_part.q[44]$_DFF_P_/D from 0.011 to 0.062 ns, buffer load_slew104771 from sky130_fd_sc_hd__buf_12 to sky130_fd_sc_hd__buf_16
+    eco: grown buffer load_slew104767 legalized 26.68 um from its place
+    eco count: 75 added, 1 resized, 0 moved, 76 in total (limit 3000)
+    eco largest move: 0.00 um (), limit 10 um
+    eco after: 0 slew, 0 capacitance, 0 fanout pins over; setup func 0.019, shift 2.790, capture 2.790; hold func 0.031, shift 0.031, capture 0.031
+
+The sign-off's ``--only slack,electrical`` on R33's layout passed: setup
++0.006963 ns, hold +0.030724 ns, no pin over a limit. Its ``--only
+frozen,goals --record`` counted 74 added, 1 resized and 0 moved, so
+``eco_cells_changed`` in ``runs/signoff.csv`` went from 72 to 75 (commit
+154ae0e); the step comparison's 75 added include the antenna diode, which the
+sign-off does not count.
+
+Weak points, as read: the grown ``buf_2`` was legalized 26.68 um from its
+place (new cells have no move limit, and the path was timed after its route);
+the load pass only looks at nets over the aimed slew after the long-net
+passes, and the buffer pass only at buffers that this ECO added, so a setup
+miss on a path of A-step cells alone is still left to the A-step.

@@ -4,12 +4,12 @@ Runs
 One row a run that decided something; the record of each is beside this
 file. Slack is the worst over modes and corners as the run measured it: the
 flow's own estimate for R01 and R02, the sign-off's for R03 to R06, R15, R16,
-R19, R22, R26 and R31, the sign-off's ``--only slack,electrical,clocks`` for
+R19, R22, R26, R31 and R34, the sign-off's ``--only slack,electrical,clocks`` for
 the trials R07 to R14, as reported with the run for R17, and the ECO's own
-extraction for the trials R18, R21, R24, R25, R27 to R30 and R32 (R23 after
+extraction for the trials R18, R21, R24, R25, R27 to R30, R32 and R33 (R23 after
 its tree). R10 changed no figure. The records are r07_routed_eco_trials.rst,
-r15_final_signoff.rst, r18_corner_clock.rst, r19_release_1_1.rst and
-r23_r30_corner_clock.rst.
+r15_final_signoff.rst, r18_corner_clock.rst, r19_release_1_1.rst,
+r23_r30_corner_clock.rst, bstep_eco.rst (R33) and r34_release_1_1.rst.
 Area is standard-cell area without fill.
 
 ===  ============================  ========================  ========  ========  =========  ========  ===========  ==========
@@ -46,6 +46,8 @@ R29  115dd16, trial                buffer feed, stopped      +0.077    0        
 R30  b4eb341, ECO trial            SRAM leaves in place      +0.017    0         +0.051     0         n/a          n/a
 R31  b4eb341, A-step, whole        A-step PASS, skew met     +0.006    0         +0.051     0         0            1.41
 R32  b4eb341, B-step trial         B-step move limit         -0.018    n/a       +0.031     0         n/a          n/a
+R33  9800f0b, B-step trial         B-step sizing mends       +0.019    0         +0.031     0         n/a          n/a
+R34  154ae0e, both steps, release  release 1.1               +0.006    0         +0.031     0         0            1.41
 ===  ============================  ========================  ========  ========  =========  ========  ===========  ==========
 
 Releases
@@ -62,4 +64,5 @@ release    commit   run       A-step (nru)            B-step (nru_b)          op
 candidate  39dcf3d  R19, R22  SIGNOFF PASS (30)       no verdict (lost)       own clock skew 0.726 ns; clock entry
 candidate  e1e3636  R26       SIGNOFF FAIL            not run                 setup, clock-pin slew, equivalence
 candidate  b4eb341  R31, R32  SIGNOFF PASS (30)       ECO fails (R32)         B-step; clock entry; clean release run
+1.1        154ae0e  R34       SIGNOFF PASS (30)       SIGNOFF PASS (31)       clock entry (middle of the west edge)
 =========  =======  ========  ======================  ======================  ==========================================

@@ -13,61 +13,60 @@ ECO (see [doc/integration.rst](doc/integration.rst)).
 
 ![layout](doc/layout.png)
 
-The routed A-step layout of commit b4eb341 (run R31): the lane region to the
-west, the twelve SRAMs to the east, each labelled by its role (drawn by
-`make pictures` with `flow/image.tcl` from the final DEF, without supply
-wires). [doc/clock_tree.png](doc/clock_tree.png) draws the clock wires alone,
-trunk included.
+The routed A-step layout of release 1.1 (commit 154ae0e, run R34): the lane
+region to the west, the twelve SRAMs to the east, each labelled by its role
+(drawn by `make pictures` with `flow/image.tcl` from the final DEF, without
+supply wires; R34's build draws both pictures byte for byte as committed).
+[doc/clock_tree.png](doc/clock_tree.png) draws the clock wires alone, trunk
+included.
 
 ## Status
 
-The design's code is that of commit b4eb341; the commits after it change
-documents only. Its A-step was built from the layout stages of a clean clone
-of 39dcf3d (runs R19 and R22), whose inputs b4eb341 leaves unchanged, and
-b4eb341's ECO; run R31 ran the whole A-step sign-off on it with `--release`
-([runs/r23_r30_corner_clock.rst](runs/r23_r30_corner_clock.rst)):
+**Release 1.1 is commit 154ae0e.** Run R34 was `make signoff THREADS=8
+SIGNOFF_ARGS=--release` on a clean clone of it with `build/` empty
+([runs/r34_release_1_1.rst](runs/r34_release_1_1.rst)); the commits after
+it change documents only, none of them a build input.
 
-- A-step: **SIGNOFF PASS nru** (30 passed, `--release`, run R31): setup +0.006 ns at ss, hold +0.051 ns at ff, port-register skew 0.240 ns, clock-pin slew 119 ps at tt.
-- Own checks of the A-step: all pass (layout check, early check, flow gate, equivalence, scan shift, hold-buffer share, X check, each bad-input target refused as it must be), and the clock check on the sign-off's parasitics reads 3.742 ns of insertion delay and 0.495 ns of skew at ss (1.413 and 0.201 ns at ff), so release 1.0's skew miss (0.726 ns) is closed.
-- B-step: **not signed off** for this A-step. Its script is release 1.0's,
-  which signed off release 1.0's A-step (runs R16 and R17); on this A-step
-  its ECO stopped on a legalization move of 284.7 um, with 2 slew pins and -0.018 ns of setup left on its own extraction, and with the take-back of commit 39292c4 (not in b4eb341) it kept every cell in place but left the same 2 pins over 0.8 ns (run R32).
-- No clean `make signoff THREADS=8 SIGNOFF_ARGS=--release` of b4eb341 has
-  run, so **release 1.1 is not made**. The last release is 1.0 (commit
-  a320578, run R17: both steps SIGNOFF PASS, own clock skew 0.726 ns open).
+- A-step: **SIGNOFF PASS nru** (30 passed, `--release`, record included): setup +0.006 ns at ss, hold +0.051 ns at ff, port-register skew 0.240 ns, clock-pin slew 119 ps at tt.
+- B-step: **SIGNOFF PASS nru_b** (31 passed, `--release`, record included): setup +0.007 ns, hold +0.031 ns with 60 ps of uncertainty, no pin over 0.8 ns.
+- Own checks: all pass in R34 (layout check, hold-buffer share, equivalence, flow gate, scan shift, X check, the clock check at ss and ff on the sign-off's parasitics, and for the B-step the step comparison and its bad input, the equivalence of the steps and the hold-buffer share). The clock check reads 3.742 ns of insertion delay and 0.495 ns of skew at ss (1.413 and 0.201 ns at ff), so release 1.0's skew miss (0.726 ns) is closed.
 
-Open, each listed in [signoff/pending](signoff/pending) where a check reads it:
+Open, listed in [signoff/pending](signoff/pending):
 
 - Clock entry. The requirements place it at the southwest corner; `clk` is at
   the middle of the west edge, about 1,040 um north of it, so the chip must
   bring the clock up the west edge ([doc/integration.rst](doc/integration.rst)).
-  A feed from the corner to the hub met the insertion delay and skew (run R26:
-  4.093 and 0.512 ns at ss on the sign-off's parasitics) but failed sign-off's
-  setup by 0.033 ns and its clock-pin slew at tt on 18 registers, and the
-  fixes tried so far broke hold (run R28); a spine from the corner (R18) read
-  5.11 ns. [doc/floorplan.rst](doc/floorplan.rst), Clocks, gives the causes.
-- The B-step on this A-step, and the clean release run, as above.
+  Three ways were tried, each recorded in runs/: a spine from the corner
+  (R18: 5.11 ns of latency), a feed from the corner to the hub with the pin
+  moved before placement (R23: the placement changed and its repair
+  diverged), and the same feed with the pin moved after placement (R24 to
+  R26, fixes in R28 and R29). The best, R26, met the insertion delay and skew
+  (4.093 and 0.512 ns at ss on the sign-off's parasitics) but failed sign-off's
+  setup by 0.033 ns on `export_ready` and its clock-pin slew at tt on 18
+  registers that the repair after the tree had moved, and the fixes for those
+  broke hold (-0.488 and -0.297 ns). [doc/floorplan.rst](doc/floorplan.rst),
+  Clocks, gives the causes.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup, func, ss_100C_1v60 | >= 0 | +0.006 ns | R31 | met |
-| hold, every mode and corner, 40 ps | >= 0 | +0.051 ns (ff) | R31 | met |
-| throughput, workload | >= 98% | 99.98% | R31 bench | met |
-| hit latency | <= 12 cycles | 12 | R31 bench | met |
-| clock insertion delay, SRAM pins included | <= 4.5 ns | 3.742 ns ss, 1.413 ns ff (own check) | R31 | met |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.495 ns ss, 0.201 ns ff (own check) | R31 | met |
-| clock entry | southwest corner | middle of the west edge | R31 (R18, R23 to R29 tried) | open |
-| port registers near the mean clock arrival | <= 0.5 ns | 0.240 ns | R31 | met |
-| clock-pin slew at tt | <= 150 ps | 119 ps | R31 | met |
-| max transition, capacitance, antenna | none over | none | R31 | met |
+| setup, func, ss_100C_1v60 | >= 0 | +0.006 ns | R34 | met |
+| hold, every mode and corner, 40 ps | >= 0 | +0.051 ns (ff) | R34 | met |
+| throughput, workload | >= 98% | 99.98% | R34 bench | met |
+| hit latency | <= 12 cycles | 12 | R34 bench | met |
+| clock insertion delay, SRAM pins included | <= 4.5 ns | 3.742 ns ss, 1.413 ns ff (own check) | R34 | met |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.495 ns ss, 0.201 ns ff (own check) | R34 | met |
+| clock entry | southwest corner | middle of the west edge | R34 (R18, R23 to R29 tried) | open |
+| port registers near the mean clock arrival | <= 0.5 ns | 0.240 ns | R34 | met |
+| clock-pin slew at tt | <= 150 ps | 119 ps | R34 | met |
+| max transition, capacitance, antenna | none over | none | R34 | met |
 | utilization at RTL freeze | 55% | about 54% | R02 | met |
-| utilization at placement (own routability bound) | 52% to 62% | 60.6% | R31 | met |
-| outline | 3,175.38 x 2,117.12 um | 6.7227 mm2 | R31 | met |
-| static IR drop | <= 3% | 0.75% VDD | R31 | met |
-| hold buffers | < 2% of cell area | 0.69% | R31 | met |
-| scan chains | <= 1,000 flops | 32 chains, longest 857, all flushed | R31 | met |
-| DRC, LVS, router | clean | pass, pass, 0 | R31 | met |
-| equivalence, routed netlist to RTL | proved | sign-off pass; own check proved | R31 | met |
+| utilization at placement (own routability bound) | 52% to 62% | 60.6% | R34 | met |
+| outline | 3,175.38 x 2,117.12 um | 6.7227 mm2 | R34 | met |
+| static IR drop | <= 3% | 0.75% VDD | R34 | met |
+| hold buffers | < 2% of cell area | 0.69% | R34 | met |
+| scan chains | <= 1,000 flops | 32 chains, longest 857, all flushed | R34 | met |
+| DRC, LVS, router | clean | pass, pass, 0 | R34 | met |
+| equivalence, routed netlist to RTL | proved | sign-off pass; own check proved | R34 | met |
 
 Utilization is standard-cell area over the area open to cells. The 55% of
 the requirements is the figure at RTL freeze; the registered SRAM pins, a
@@ -93,22 +92,26 @@ um, with at most 3,000 instances changed; `scripts/compare_steps.py` counts
 the changes against the A-step's DEF and refuses any change to a macro, pin,
 flop, clock-tree cell or special net. Its sign-off configuration is
 `signoff/nru_b.toml` with its own limits file. The figures below are those
-of release 1.0's A-step (runs R16 and R17), which differs from this one only
-in the ECO's clock leaves.
+of release 1.1 (run R34). Beyond release 1.0's script, a driver that has no
+room to grow gets its old drive back, and last mends by sizing alone, timed
+on the sign-off's extraction, size down the loads of a net still over the
+aimed slew and grow buffers that the ECO added on a path under a 30 ps setup
+guard (`eco/closing.tcl`, run R33 in [runs/bstep_eco.rst](runs/bstep_eco.rst)).
 
 | target (B-step) | limit | measured | run | state |
 |---|---|---|---|---|
-| instances changed | <= 3,000 | 73 added, 0 resized, 0 moved (sign-off's `eco_cells_changed`: 72) | R17 | met on 1.0 |
-| largest move | <= 10 um | 0 um | R17 | met on 1.0 |
-| setup, every mode and corner | >= 0 | +0.012 ns | R17 | met on 1.0 |
-| hold with 60 ps, ss and ff | >= 0 | +0.030 ns | R17 | met on 1.0 |
-| max transition, every net | <= 0.8 ns | 0 pins over | R17 | met on 1.0 |
-| hold buffers, both steps | < 2% | 0.69% | R16 | met on 1.0 |
-| equivalence to the A-step netlist | proved | pass | R16 | met on 1.0 |
+| instances changed | <= 3,000 | 75 added, 1 resized, 0 moved (sign-off's `eco_cells_changed`: 75) | R34 | met |
+| largest move | <= 10 um | 0 um | R34 | met |
+| setup, every mode and corner | >= 0 | +0.007 ns | R34 | met |
+| hold with 60 ps, ss and ff | >= 0 | +0.031 ns | R34 | met |
+| max transition, every net | <= 0.8 ns | 0 pins over | R34 | met |
+| hold buffers, both steps | < 2% | 0.69% | R34 | met |
+| equivalence to the A-step netlist | proved | pass | R34 | met |
 
 The step comparison counts every instance that the ECO adds, the antenna
-diode included; the sign-off's goal `eco_cells_changed` leaves the diode
-out, so it reads one less. Records: [runs/bstep_eco.rst](runs/bstep_eco.rst),
+diode included, so it reads 75 added and 1 resized (76); the sign-off's goal
+`eco_cells_changed` leaves the diode out and reads 74 added and 1 resized (75). Records:
+[runs/r34_release_1_1.rst](runs/r34_release_1_1.rst), [runs/bstep_eco.rst](runs/bstep_eco.rst),
 [runs/r15_final_signoff.rst](runs/r15_final_signoff.rst) and the runs table
 [runs/runs.rst](runs/runs.rst), which also lists the releases.
 
@@ -137,7 +140,7 @@ signed off.
 | `signoff run signoff/nru.toml --only lock,design,bench` | the testbench's nine runs under the sign-off |
 | `make -f tools/sim.mk sim` / `sim-xcheck` | the same runs in Verilator, and in four states as the X check |
 | `make all THREADS=8` | synthesis, layout through detailed placement, reports, layout check |
-| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about fifteen minutes) |
+| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about 26 minutes in R34) |
 | `make bstep-gds THREADS=8` | the B-step ECO on the routed A-step and its GDS |
 | `make views THREADS=8` | the hand-off views of both steps |
 | `make pictures THREADS=8` | the two committed pictures in doc/ |
