@@ -3,6 +3,10 @@
 # The tree builder trades skew for slack unless -max_skew bounds it.
 set tree_options [list -max_skew $clock_skew_bound -max_slew $clock_leaf_slew]
 
+# The repair after the tree moves no cell: its moves along late paths took registers up to 590 um from the
+# leaves that the tree had built for them (257 ps of clock-pin slew at tt, run R26).
+set tree_repair_options [list -skip_cell_moves]
+
 # Hold repair on extracted wires pads only the ends that miss, not those that meet narrowly.
 set hold_options [list -hold_missed_only]
 
