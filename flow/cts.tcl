@@ -13,6 +13,11 @@ foreach inst $trunk_insts {
     set_dont_touch [get_cells [$inst getName]]
 }
 foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
+# Trunk wires at twice the width and twice the spacing on the clock layers: half the resistance and less
+# coupling, for the feed from the corner and the chains (doc/floorplan.rst, Clocks)
+create_ndr -name clock_trunk -width [list met3 *$clock_trunk_wire_scale met4 *$clock_trunk_wire_scale] \
+    -spacing [list met3 *$clock_trunk_wire_scale met4 *$clock_trunk_wire_scale]
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # The builder makes the levels under each tap and under each clock gate, and the ring clock's tree. The
 # SRAM clock pins are sinks of the taps, so they are balanced with the registers.
@@ -51,9 +56,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$tree_repair_options
+puts "clock: [rejoin_gate_copies] clock-gate copy inputs joined to their original's"
+puts "clock: [delay_input_leaves $clock_input_margin $clock_pad_hold_guard $eco_skew_paths $clock_input_delay_cells clock_input_pad] leaves clocked later for inputs' ends"
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
+puts "clock: [take_back_far_pads {} clock_input_pad* $clock_pad_reach] delay cells taken out again"
 check_placement -verbose
 
 estimate_parasitics -placement

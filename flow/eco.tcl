@@ -167,10 +167,15 @@ proc retime_sram_leaf {driver_inst clock_input early target} {
     set input_net [[$feed findITerm A] getNet]
     set held [$feed isDoNotTouch]
     $feed setDoNotTouch 0
+    # Hold into the SRAMs at the fast corner keeps the guard, or what it had
+    set macros [lsort -unique [lmap iterm $early { [$iterm getInst] getName }]]
+    set hold_before [capture_hold $macros fast]
+    set hold_floor [expr {$hold_before eq "" ? $::clock_pad_hold_guard : min($hold_before, $::clock_pad_hold_guard)}]
     foreach candidate $::clock_leaf_feed_cells {
         if {[[[ord::get_db] findMaster $candidate] getWidth] > $width} continue
         replace_cell [$feed getName] $candidate
         set arrival [latest_of $pins]
+        if {![at_least [capture_hold $macros fast] $hold_floor]} continue
         if {abs($target - $arrival) < $best_gap} {
             set best $candidate
             set best_gap [expr {abs($target - $arrival)}]
@@ -183,8 +188,9 @@ proc retime_sram_leaf {driver_inst clock_input early target} {
     foreach net [list $input_net $feed_net] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts [format "eco: SRAM leaf %s, %d pins from %.3f to %.3f ns (mean %.3f ns): its feed %s from %s to %s in place" \
-        [[[$driver_inst findITerm $clock_input] getNet] getName] [llength $pins] $before $best_arrival $target [$feed getName] $original $best]
+    puts [format "eco: SRAM leaf %s, %d pins from %.3f to %.3f ns (mean %.3f ns): its feed %s from %s to %s in place, hold at fast %s to %.3f ns" \
+        [[[$driver_inst findITerm $clock_input] getNet] getName] [llength $pins] $before $best_arrival $target [$feed getName] $original $best \
+        [if {$hold_before eq ""} { list none } else { format %.3f $hold_before }] [capture_hold $macros fast]]
     return 1
 }
 
@@ -258,9 +264,28 @@ proc pad_early_leaves {} {
         set parent [[sta::sta_to_db_pin $input] getNet]
         set held [$parent isDoNotTouch]
         $parent setDoNotTouch 0
-        insert_buffer -buffer_cell $cell -load_pins $input -location $location -buffer_name clock_leaf_pad -net_name clock_leaf_pad
+        set sinks [lmap iterm $early { [$iterm getInst] getName }]
+        set hold_before [capture_hold $sinks fast]
+        set hold_floor [expr {$hold_before eq "" ? $::clock_pad_hold_guard : min($hold_before, $::clock_pad_hold_guard)}]
+        set pad [get_full_name [insert_buffer -buffer_cell $cell -load_pins $input -location $location -buffer_name clock_leaf_pad -net_name clock_leaf_pad]]
+        # A smaller delay where the registers' hold at the fast corner would fall under the guard
+        set kept $cell
+        foreach candidate [lrange $::clock_leaf_delay_cells [lsearch -index 0 $::clock_leaf_delay_cells $cell] end] {
+            set kept [lindex $candidate 0]
+            replace_cell $pad $kept
+            if {[at_least [capture_hold $sinks fast] $hold_floor]} break
+            set kept ""
+        }
+        if {$kept eq ""} {
+            remove_clock_pad $pad
+            $parent setDoNotTouch $held
+            puts [format "eco: leaf %s, %d early sinks (latest %.3f ns, mean %.3f ns): left as it is, since no delay cell keeps hold at the fast corner over %.3f ns" \
+                $net_name [llength $early] $early_latest $mean $hold_floor]
+            continue
+        }
         $parent setDoNotTouch $held
-        puts [format "eco: leaf %s, %d early sinks (latest %.3f ns, mean %.3f ns): %s in front" $net_name [llength $early] $early_latest $mean $cell]
+        puts [format "eco: leaf %s, %d early sinks (latest %.3f ns, mean %.3f ns): %s in front, hold at fast %s to %.3f ns" \
+            $net_name [llength $early] $early_latest $mean $kept [if {$hold_before eq ""} { list none } else { format %.3f $hold_before }] [capture_hold $sinks fast]]
         incr padded
     }
     return $padded
@@ -281,6 +306,14 @@ set record [cell_record]
 global_route -start_incremental
 set padded [pad_early_leaves]
 puts "eco: $padded clock leaves padded"
+# Inputs' ends first on this extraction too, so that the routed repair works on the clocks that they end with
+set later [delay_input_leaves $eco_skew_margin $clock_pad_hold_guard $eco_skew_paths $clock_input_delay_cells clock_skew_pad]
+puts "eco: $later clock leaves clocked later for inputs' ends"
+incr padded $later
+if {$padded} {
+    legalize $record
+    incr padded -[take_back_far_pads $record clock_*_pad* $clock_pad_reach]
+}
 if {$padded} {
     reroute $record
     extract_corners 15_eco_padded
@@ -308,72 +341,16 @@ extract_corners 15_eco_routed
 foreach corner $corners { read_spef -name 15_eco_routed.$corner $build_dir/15_eco_routed.$corner.spef }
 report_stage 15_eco_routed
 
-# Setup at ends that an input port feeds, by a later clock at the register: the input delay counts from the mean
-# arrival, and the export queue's words, which take export_ready, are clocked about 0.45 ns before it at ss
-# (runs R07 to R11), with over a nanosecond to spare on their paths to the outputs. Each leaf of such an end gets
-# the shortest delay cell that closes it by the margin, if every sink of the leaf keeps that margin on the paths it
-# starts. Hold is repaired after.
-proc pad_input_ends {} {
-    set leaves [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count $::eco_skew_paths -slack_max 0] {
-        set start [get_full_name [get_property $path startpoint]]
-        if {[string first / $start] >= 0} continue
-        set end [sta::sta_to_db_pin [get_property $path endpoint]]
-        if {$end eq "NULL"} continue
-        set clock_pin [[$end getInst] findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-        set leaf [[$clock_pin getNet] getName]
-        set needed [expr {$::eco_skew_margin - [get_property $path slack]}]
-        if {![dict exists $leaves $leaf] || $needed > [dict get $leaves $leaf]} { dict set leaves $leaf $needed }
-    }
-    set padded 0
-    dict for {leaf needed} $leaves {
-        set net [[block] findNet $leaf]
-        set driver ""
-        set room ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-            set paths [find_timing_paths -from [get_cells [[$iterm getInst] getName]] -path_delay max]
-            if {![llength $paths]} continue
-            set slack [get_property [lindex $paths 0] slack]
-            if {$room eq "" || $slack < $room} { set room $slack }
-        }
-        if {$driver eq "" || $room eq ""} continue
-        set allowed [expr {$room - $::eco_skew_margin}]
-        set cell ""
-        foreach candidate [lreverse $::clock_leaf_delay_cells] {
-            lassign $candidate master delay
-            if {$delay >= $needed && $delay <= $allowed} { set cell $master; break }
-        }
-        if {$cell eq ""} {
-            puts [format "eco: leaf %s needs %.3f ns later, and its registers allow %.3f ns; left as it is" $leaf $needed $allowed]
-            continue
-        }
-        set driver_inst [$driver getInst]
-        set clock_input ""
-        foreach name {A CLK} {
-            if {$clock_input eq "" && [$driver_inst findITerm $name] ne "NULL"} { set clock_input $name }
-        }
-        if {$clock_input eq ""} continue
-        set input [$driver_inst findITerm $clock_input]
-        set parent [$input getNet]
-        set held [$parent isDoNotTouch]
-        $parent setDoNotTouch 0
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver_inst getName]/$clock_input] \
-            -location [lmap dbu [$driver_inst getLocation] { to_um $dbu }] -buffer_name clock_skew_pad -net_name clock_skew_pad
-        $parent setDoNotTouch $held
-        puts [format "eco: leaf %s clocked later for an input's end: %s (%.3f ns needed, %.3f ns allowed)" $leaf $cell $needed $allowed]
-        incr padded
-    }
-    return $padded
-}
-
+# Setup at ends that an input port feeds, by a later clock at their leaf (flow/common.tcl), on this extraction:
+# the clock stage clocks them later on estimates, and this mends what the routes took back.
 # Hold on each corner's extraction, in the functional mode and then in the test modes, where the resets and scan
 # inputs come straight from the tester. Cells are not made smaller for room in the test modes, since the
 # functional mode's setup is out of view there.
 set record [cell_record]
 global_route -start_incremental
-puts "eco: [pad_input_ends] clock leaves clocked later for inputs' ends"
+puts "eco: [delay_input_leaves $eco_skew_margin $clock_pad_hold_guard $eco_skew_paths $clock_input_delay_cells clock_skew_pad] clock leaves clocked later for inputs' ends"
+legalize $record
+puts "eco: [take_back_far_pads $record clock_*_pad* $clock_pad_reach] delay cells taken out again"
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 foreach mode {shift capture} {
     read_sdc -mode $mode constraints/$mode.sdc

@@ -35,6 +35,7 @@ report_stage 12_grt_routed
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+puts "grt: [rejoin_gate_copies] clock-gate copy inputs joined to their original's"
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/12_grt_repaired.congestion.rpt

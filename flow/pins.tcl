@@ -31,8 +31,9 @@ proc result_ports {lane} {
 }
 set lanes [llength [ports name_valid*]]
 
-# Reset at the southwest corner. The clock enters at the middle of the west edge, beside most of its
-# sinks (doc/floorplan.rst, Clocks).
+# Reset at the southwest corner. The clock takes a slot at the middle of the west edge here, where the trunk's
+# hub will stand, and moves to the southwest corner when the trunk is built (flow/trunk.tcl), so that placement
+# and repair are those of the layout with the pin at the hub (doc/floorplan.rst, Clocks).
 set corner_top 60
 set_io_pin_constraint -pin_names $corner_pins -region left:20-$corner_top
 set clock_pin_y [expr {($die_y1 + $die_y2) / 2}]

@@ -65,6 +65,8 @@ set pin_hor_layer met3
 set pin_ver_layer met2
 set corner_pins {rst_n}
 set clock_pin clk
+# Height of the clock pin above the die's south edge: the lowest slot clear of the pin placer's 15 um corner keep-out
+set clock_corner_offset 18
 
 # Power grid
 # met5 straps follow the chip grid: horizontal, 3.2 um wide, a VDD and a VSS strap every 55.2 um.
@@ -95,7 +97,11 @@ set clock_layers met3-met4
 
 # Clock tree
 # Inverters take a quarter of a nanosecond off the slow corner's insertion delay against buffers alone.
-set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
+# The feed from the corner pin to the hub at the middle of the west edge: an inverter beside the pin drives
+# the 1,040 um leg, and an inverter at the hub drives the chains' roots.
+set clock_feed_inverter sky130_fd_sc_hd__clkinv_16
+# Width and spacing of the trunk's wires, as multiples of the clock layers' own
+set clock_trunk_wire_scale 2
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_trunk_head sky130_fd_sc_hd__clkinv_16
 set clock_trunk_stage sky130_fd_sc_hd__clkinv_16
@@ -124,8 +130,19 @@ set clock_leaf_delay_cells {
     {sky130_fd_sc_hd__clkdlybuf4s15_2 0.38} {sky130_fd_sc_hd__clkbuf_2 0.20}
 }
 set clock_leaf_share 0.9
-# Inputs' ends that miss setup get a later clock at their leaf when its registers keep this margin: up to so many
-# paths are looked at.
+# Inputs' ends under this setup slack on the tree's estimates get a later clock at their leaf, by one of these
+# cells, where the registers of the leaf keep the margin on the paths that they start and the hold guard at the
+# fast corner on those that they capture; the ECO does the same on its extraction with its own margin. Up to so
+# many paths are looked at. The guard covers the B-step's 20 ps more of hold uncertainty, with 10 ps for the
+# difference between the extractions.
+set clock_input_margin 0.05
+set clock_input_delay_cells {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+set clock_pad_hold_guard 0.03
+# Farthest that legalization may take a clock delay cell from the driver that it feeds
+set clock_pad_reach 40
 set eco_skew_margin 0.05
 set eco_skew_paths 200
 set clock_gate_master sky130_fd_sc_hd__sdlclkp*
@@ -138,6 +155,8 @@ set clock_skew_bound 0.45
 set clock_leaf_slew 0.25
 set clock_latency_limit 4.5
 set clock_skew_limit 0.7
+# Clock-pin slew at the registers, by corner (sign-off's clocks check at tt)
+set clock_pin_slew_limit {typical 0.150}
 set corners {slow fast}
 
 # Repair

@@ -87,6 +87,7 @@ foreach gate [[block] getInsts] {
         } else {
             set copy [odb::dbInst_create [block] [$gate getMaster] clock_gate_copy_$gate_copies]
             foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            odb::dbStringProperty_create $copy clock_gate_original [$gate getName]
             set copy_net [odb::dbNet_create [block] clock_gate_copy_${gate_copies}_gclk]
             $copy_net setSigType CLOCK
             [$copy findITerm GCLK] connect $copy_net
@@ -125,23 +126,46 @@ foreach iterm [$clock_port_net getITerms] {
     dict lappend sinks_by_tap $best $iterm
 }
 
-# One buffer at the pin drives the chains' roots, so that the port sees a single load.
+# The clock pin moves to the southernmost slot of the west edge, beside the chip's clock generator. It
+# stood at the middle of the west edge until now, so that placement and repair are those of a layout
+# with the pin there: moved before placement, it changed the placement and the repair after the tree.
+set die_y1 [[[block] getDieArea] yMin]
+set track_grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $pin_hor_layer]]
+set track_y [lsearch -inline -sorted -integer -bisect [$track_grid getGridY] [expr {$die_y1 + [to_dbu $clock_corner_offset]}]]
 set pin_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
-set port_buffer [odb::dbInst_create [block] [$db_master findMaster $clock_port_buffer] clock_trunk_port]
-$port_buffer setLocation [to_dbu [expr {max([to_um [$pin_box xMax]], $core_x1) + 2.0}]] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+place_pin -pin_name clk -layer $pin_hor_layer -location [list [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [to_um $track_y]] \
+    -pin_size [list [to_um [$pin_box dx]] [to_um [$pin_box dy]]]
+
+# The clock enters at the southwest corner. An inverter beside the pin drives the feed up the west edge to
+# the hub at its middle, beside the lane region, and an inverter there drives the chains' roots, so that
+# the port sees a single load and the two inversions keep the clock's polarity.
+set pin_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
+set feed_x [expr {max([to_um [$pin_box xMax]], $core_x1) + 2.0}]
+set feed_y [expr {max(([to_um [$pin_box yMin]] + [to_um [$pin_box yMax]]) / 2, $core_y1 + 1.0)}]
+set feed_inverter [odb::dbInst_create [block] [$db_master findMaster $clock_feed_inverter] clock_trunk_feed]
+$feed_inverter setLocation [to_dbu $feed_x] [to_dbu $feed_y]
+$feed_inverter setPlacementStatus PLACED
+[$feed_inverter findITerm A] connect $clock_port_net
+set feed_net [odb::dbNet_create [block] clock_trunk_feed_out]
+$feed_net setSigType CLOCK
+[$feed_inverter findITerm Y] connect $feed_net
+
+set root_x [expr {$core_x1 + 2.0}]
+set root_y [expr {($core_y1 + $core_y2) / 2}]
+set port_buffer [odb::dbInst_create [block] [$db_master findMaster $clock_feed_inverter] clock_trunk_port]
+$port_buffer setLocation [to_dbu $root_x] [to_dbu $root_y]
 $port_buffer setPlacementStatus PLACED
-[$port_buffer findITerm A] connect $clock_port_net
+[$port_buffer findITerm A] connect $feed_net
 set clock_port_net [odb::dbNet_create [block] clock_trunk_port_out]
 $clock_port_net setSigType CLOCK
-[$port_buffer findITerm X] connect $clock_port_net
+[$port_buffer findITerm Y] connect $clock_port_net
+puts [format "trunk: feed from the pin at (%.0f, %.0f) um to the hub at (%.0f, %.0f) um, %.0f um" \
+    $feed_x $feed_y $root_x $root_y [expr {abs($root_x - $feed_x) + abs($root_y - $feed_y)}]]
 
-# Each chain has a root buffer of its own beside the pin, so that the delay cells in front of one chain
+# Each chain has a root buffer of its own at the hub, so that the delay cells in front of one chain
 # leave the others' timing alone.
-set pin_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
-set root_x [expr {max([to_um [$pin_box xMax]], $core_x1) + 2.0}]
-set root_y [expr {([to_um [$pin_box yMin]] + [to_um [$pin_box yMax]]) / 2}]
-set trunk_insts [list $port_buffer]
-set trunk_nets [list $clock_port_net]
+set trunk_insts [list $feed_inverter $port_buffer]
+set trunk_nets [list $feed_net $clock_port_net]
 
 # Chains: the path runs up or down the lane region's west side to the tap's row, then across to the tap,
 # along the north strip or a row of capture bands. Every chain has an even number of inverters, so the
