@@ -89,13 +89,17 @@ check-layout: detail
 # The check must fail on a layout that misses the targets, and its chain trace must see the open chain,
 # the inverted link and the stray flop, and the wire on met5
 BAD_LAYOUT_ITEMS := routing/layers scan/chains scan/coverage scan/ends utilisation
-test-check-layout:
+test-check-layout: detail
 	@if NRU_DEF=tests/cases/check_layout_bad.def $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout_bad.log 2>&1; then \
 	  echo "check_layout passed a bad layout"; exit 1; fi
 	@for item in $(BAD_LAYOUT_ITEMS); do \
 	  grep -q "^FAIL  $$item:" $(BUILD)/check_layout_bad.log || { echo "check_layout: no failure of $$item on the bad layout"; exit 1; }; \
 	done
 	@grep -c '^FAIL' $(BUILD)/check_layout_bad.log | xargs -I{} echo "check_layout: bad layout refused with {} failures"
+	@if NRU_STAGE=routed NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout_hub.log 2>&1; then \
+	  echo "check_layout passed a routed layout with clk at the hub"; exit 1; fi
+	@grep -q '^FAIL  pins/sides:.*clk' $(BUILD)/check_layout_hub.log || { echo "check_layout: no failure of clk's place on the routed rule"; exit 1; }
+	@echo "check_layout: clk at the hub refused on the routed rule"
 
 # Constraints and taps on the placed layout
 early: detail
@@ -120,7 +124,7 @@ CLOCK_DEF ?= $(FINAL).def
 CLOCK_SPEF ?=
 export NRU_SPEF_DIR := $(CLOCK_SPEF)
 check-clock:
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow typical fast; do \
 	  NRU_CORNER=$$corner NRU_DEF=$(CLOCK_DEF) $(VIEW_RUN) scripts/check_clock.tcl > $(LAYOUT)/check_clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|check_clock)' $(LAYOUT)/check_clock_$$corner.log; \
 	done; exit $$status
@@ -133,6 +137,10 @@ test-check-clock: detail
 	@if NRU_CORNER=fast NRU_LATENCY_LIMIT=0.5 NRU_SKEW_LIMIT=0.05 NRU_DEF=$(CLOCK_DEF) $(VIEW_RUN) scripts/check_clock.tcl > $(BUILD)/check_clock_tight.log 2>&1; then \
 	  echo "check_clock passed a latency over a tightened limit"; exit 1; fi
 	@grep -c FAIL $(BUILD)/check_clock_tight.log | xargs -I{} echo "check_clock: tightened limits refused with {} failures"
+	@if NRU_CORNER=typical NRU_SLEW_LIMIT=0.05 NRU_DEF=$(CLOCK_DEF) $(VIEW_RUN) scripts/check_clock.tcl > $(BUILD)/check_clock_slew.log 2>&1; then \
+	  echo "check_clock passed a clock-pin slew over a tightened limit"; exit 1; fi
+	@grep -q '^FAIL  typical/clk/slew' $(BUILD)/check_clock_slew.log || { echo "check_clock: no slew failure on a tightened limit"; exit 1; }
+	@echo "check_clock: clock-pin slew over a tightened limit refused"
 
 # Hold buffers against the cell area
 HOLD_DEF ?= $(FINAL).def
@@ -247,9 +255,12 @@ pictures: gds
 	NRU_IMAGE_NETS=clock NRU_DEF=$(FINAL).def NRU_IMAGE=doc/clock_tree.png $(VIEW_RUN) flow/image.tcl >> $(BUILD)/pictures.log 2>&1
 
 # CI's form of the layout check: a miss passes only where signoff/pending lists it
-check-layout-ci: detail
+# The detailed placement and the final layout are both checked: the clock pin moves to the corner with the trunk.
+check-layout-ci: gds
 	@NRU_DEF=$(LAYOUT)/10_detail.def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout.log 2>&1; \
 	python3 scripts/pending_gate.py --pending signoff/pending --items 20 $(BUILD)/check_layout.log
+	@NRU_STAGE=routed NRU_DEF=$(FINAL).def NRU_PLAN=$(LAYOUT)/plan.tcl $(VIEW_RUN) scripts/check_layout.tcl > $(BUILD)/check_layout_final.log 2>&1; \
+	python3 scripts/pending_gate.py --pending signoff/pending --items 20 $(BUILD)/check_layout_final.log
 
 include eco/bstep.mk
 include handoff.mk

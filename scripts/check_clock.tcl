@@ -1,5 +1,7 @@
-# Clock insertion delay and skew over every sink, SRAM clock pins included, at one corner; exits 1 on a miss.
-# NRU_DEF is the layout, NRU_CORNER slow or fast; NRU_LATENCY_LIMIT and NRU_SKEW_LIMIT override the settings.
+# Clock insertion delay and skew over every sink, SRAM clock pins included, and register clock-pin slew, at one
+# corner; exits 1 on a miss.
+# NRU_DEF is the layout, NRU_CORNER slow, typical or fast; NRU_LATENCY_LIMIT, NRU_SKEW_LIMIT and NRU_SLEW_LIMIT
+# override the settings.
 
 source flow/settings.tcl
 set corner $::env(NRU_CORNER)
@@ -7,6 +9,7 @@ set latency_limit $clock_latency_limit
 set skew_limit $clock_skew_limit
 if {[info exists ::env(NRU_LATENCY_LIMIT)]} { set latency_limit $::env(NRU_LATENCY_LIMIT) }
 if {[info exists ::env(NRU_SKEW_LIMIT)]} { set skew_limit $::env(NRU_SKEW_LIMIT) }
+if {[info exists ::env(NRU_SLEW_LIMIT)]} { dict set clock_pin_slew_limit $corner $::env(NRU_SLEW_LIMIT) }
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -34,7 +37,7 @@ if {[info exists ::env(NRU_SPEF_DIR)] && $::env(NRU_SPEF_DIR) ne ""} {
     read_spef $::env(NRU_SPEF_DIR)/$corner_name.spef
 } elseif {$routed} {
     # The kit's rules for the corner's RC; the platform's own rules give about half the capacitance.
-    set rc [dict get {slow max fast min} $corner]
+    set rc [dict get {slow max typical nom fast min} $corner]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 } else {
@@ -85,6 +88,24 @@ foreach clock_name {clk ring_clk} {
     verdict [expr {$late <= $latency_limit}] $corner/$clock_name/latency [format "%.3f ns at %s (limit %.2f)" $late $late_pin $latency_limit]
     verdict [expr {$late - $early <= $skew_limit}] $corner/$clock_name/skew \
         [format "%.3f ns, earliest %.3f ns at %s (limit %.2f)" [expr {$late - $early}] $early $early_pin $skew_limit]
+}
+
+# Slew at the register clock pins (the SRAMs' have limits of their own), judged at the corner where the limit is
+# set: a register far from its leaf shows here first
+set worst_slew ""
+foreach pin [dict get $sinks clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} continue
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} { set worst_slew [list $slew [get_full_name $pin]] }
+}
+if {$worst_slew eq ""} {
+    verdict 0 $corner/clk/slew "no slew at the clock pins"
+} elseif {[dict exists $clock_pin_slew_limit $corner]} {
+    verdict [expr {[lindex $worst_slew 0] <= [dict get $clock_pin_slew_limit $corner]}] $corner/clk/slew \
+        [format "%.3f ns at %s (limit %.3f)" {*}$worst_slew [dict get $clock_pin_slew_limit $corner]]
+} else {
+    puts [format "note  %s/clk/slew: %.3f ns at %s, judged at the typical corner" $corner {*}$worst_slew]
 }
 
 # A built tree: the clock port drives buffers, not the sinks themselves

@@ -1,4 +1,4 @@
-# Floorplan and scan targets on a placed DEF and the flow settings; exits 1 on any miss.
+# Floorplan and scan targets on a placed or routed DEF (NRU_STAGE=routed) and the flow settings; exits 1 on any miss.
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -7,6 +7,7 @@ read_lef $sram_lef
 read_def $::env(NRU_DEF)
 
 set block [ord::get_db_block]
+set routed [expr {[info exists ::env(NRU_STAGE)] && $::env(NRU_STAGE) eq "routed"}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 set passed 0
@@ -156,8 +157,13 @@ verdict [expr {[llength $blockages] > 0}] keepouts/channels "[llength $blockages
 set closed [union_area [concat $blockages $halos]]
 set open [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $closed}]
 set utilisation [expr {100.0 * $cell_area / $open}]
-verdict [expr {$utilisation >= 100.0 * $utilisation_floor && $utilisation <= 100.0 * $utilisation_ceiling}] utilisation \
-    [format "%.1f%% of %.0f um2 open to %d cells (%.0f to %.0f)" $utilisation $open $cells [expr {100.0 * $utilisation_floor}] [expr {100.0 * $utilisation_ceiling}]]
+# The bound is a placement's: a routed layout holds the tree, the repairs and the fill, and is read for the rest.
+if {$routed} {
+    puts [format "note  utilisation: %.1f%% on the routed layout, with fill; the bound is judged on the detailed placement" $utilisation]
+} else {
+    verdict [expr {$utilisation >= 100.0 * $utilisation_floor && $utilisation <= 100.0 * $utilisation_ceiling}] utilisation \
+        [format "%.1f%% of %.0f um2 open to %d cells (%.0f to %.0f)" $utilisation $open $cells [expr {100.0 * $utilisation_floor}] [expr {100.0 * $utilisation_ceiling}]]
+}
 
 # Pins on their edges, name and result pins in their lane's band
 proc side {bterm} {
@@ -192,8 +198,13 @@ foreach bterm [$block getBTerms] {
             set ok [expr {$where in {west south} && $x1 + $y1 <= 150}]
         }
         clk {
+            # The pin holds the hub's slot at the middle of the west edge until the trunk moves it to the corner.
             lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
-            set ok [expr {$where eq "west" && abs(($y1 + $y2) / 2 - ($die_y1 + $die_y2) / 2) <= 10}]
+            if {$routed} {
+                set ok [expr {$where in {west south} && $x1 + $y1 <= 40}]
+            } else {
+                set ok [expr {$where eq "west" && abs(($y1 + $y2) / 2 - ($die_y1 + $die_y2) / 2) <= 10}]
+            }
         }
         name_* { set ok [expr {$where eq "west"}] }
         result_* { set ok [expr {$where eq "east"}] }
