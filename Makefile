@@ -29,7 +29,7 @@ STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair det
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 .PHONY: pictures all sram-views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
-	gds final check-clock test-check-clock hold-share signoff-inputs scan-check test-scan-check
+	gds final check-clock test-check-clock port-groups hold-share signoff-inputs scan-check test-scan-check
 all: layout reports check-layout
 
 # Run-time SRAM views
@@ -128,6 +128,10 @@ check-clock:
 	  NRU_CORNER=$$corner NRU_DEF=$(CLOCK_DEF) $(VIEW_RUN) scripts/check_clock.tcl > $(LAYOUT)/check_clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|check_clock)' $(LAYOUT)/check_clock_$$corner.log; \
 	done; exit $$status
+
+# Each port group's worst setup slack at ss on sign-off's parasitics
+port-groups:
+	NRU_CORNER=slow NRU_DEF=$(FINAL).def NRU_SPEF_DIR=build/signoff/$(TOP)/parasitics $(VIEW_RUN) scripts/port_groups.tcl
 
 # The clock check must fail on a layout without a tree and on a tightened limit
 test-check-clock: detail

@@ -50,6 +50,10 @@ proc extract_corners {} {
         read_spef -corner $corner $spef
         foreach mode [lrange $::modes 1 end] { read_spef -corner ${mode}_$corner $spef }
     }
+    # The port budgets' reference register, chosen when the constraints are read, on these wires (review L1)
+    read_sdc -mode func $::sdc_dir/func.sdc
+    set_mode func
+    set_propagated_clock [all_clocks]
 }
 
 proc violating_pins {kind} {

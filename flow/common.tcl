@@ -83,7 +83,7 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 }
 
-# Registers and macros clocked through a net, past buffers, inverters and clock gates
+# Registers, macros and clock gates clocked through a net, past buffers, inverters and clock gates
 proc clock_sinks_below {net} {
     set sinks {}
     set nets [list $net]
@@ -99,6 +99,8 @@ proc clock_sinks_below {net} {
             if {$output eq "NULL" || [$output getNet] eq "NULL" || ([[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL")} {
                 lappend sinks [$inst getName]
             } else {
+                # A clock gate captures its enable, so it counts with the registers
+                if {[$inst findITerm GCLK] ne "NULL"} { lappend sinks [$inst getName] }
                 lappend nets [$output getNet]
             }
         }
@@ -118,6 +120,18 @@ proc launch_slack {cells} { worst_of [find_timing_paths -from [get_cells $cells]
 proc capture_hold {cells corner} { worst_of [find_timing_paths -to [get_cells $cells] -path_delay min -corner $corner -group_path_count 1] }
 proc ends_slack {pins} { worst_of [find_timing_paths -to [get_pins $pins] -path_delay max -group_path_count 1] }
 proc at_least {value floor} { expr {$value eq "" || $value >= $floor} }
+proc floor_of {value guard} { expr {$value eq "" ? $guard : min($value, $guard)} }
+# Latest clock arrival at the slow corner over the clock pins of these instances
+proc latest_clock_arrival {cells} {
+    set latest 0
+    foreach cell $cells {
+        foreach pin [get_pins -quiet $cell/CLK] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF" && $arrival > $latest} { set latest $arrival }
+        }
+    }
+    return $latest
+}
 
 # A delay cell in front of the clock input of an instance is taken out again.
 proc remove_clock_pad {pad} {
@@ -149,6 +163,11 @@ proc delay_input_leaves {margin hold_guard max_paths cells prefix} {
         dict lappend needs [[$clock_pin getNet] getName] "[[$end getInst] getName]/[[$end getMTerm] getName]"
     }
     set delayed 0
+    set latest 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF" && $arrival > $latest} { set latest $arrival }
+    }
     dict for {leaf ends} $needs {
         set net [[block] findNet $leaf]
         set driver ""
@@ -164,8 +183,9 @@ proc delay_input_leaves {margin hold_guard max_paths cells prefix} {
         set sinks [clock_sinks_below $net]
         set ends [lsort -unique $ends]
         set before [ends_slack $ends]
-        set launch_floor [expr {min([launch_slack $sinks], $margin)}]
-        set hold_floor [expr {min([capture_hold $sinks fast], $hold_guard)}]
+        if {$before eq ""} continue
+        set launch_floor [floor_of [launch_slack $sinks] $margin]
+        set hold_floor [floor_of [capture_hold $sinks fast] $hold_guard]
 
         set parent [[$driver findITerm $clock_input] getNet]
         set held [$parent isDoNotTouch]
@@ -182,9 +202,14 @@ proc delay_input_leaves {margin hold_guard max_paths cells prefix} {
             }
             set launch [launch_slack $sinks]
             set hold [capture_hold $sinks fast]
-            if {![at_least $launch $launch_floor] || ![at_least $hold $hold_floor]} {
-                set limit [format "with %s, setup from its registers %s ns (floor %.3f), hold into them %s ns (floor %.3f)" \
-                    $cell $launch $launch_floor $hold $hold_floor]
+            set arrival [latest_clock_arrival $sinks]
+            if {![at_least $launch $launch_floor] || ![at_least $hold $hold_floor] || $arrival > $latest + $::clock_pad_latency_room} {
+                set limit [format "with %s, setup from its registers %s ns (floor %.3f), hold into them %s ns (floor %.3f), latest clock %.3f ns (latest sink %.3f ns)" \
+                    $cell $launch $launch_floor $hold $hold_floor $arrival $latest]
+                break
+            }
+            if {[ends_slack $ends] < $before + 0.005} {
+                set limit "with $cell, its ends gain nothing"
                 break
             }
             set kept $cell
@@ -260,6 +285,7 @@ proc rejoin_gate_copies {} {
         set property [odb::dbStringProperty_find $inst clock_gate_original]
         if {$property eq "NULL"} continue
         set original [[block] findInst [$property getValue]]
+        if {$original eq "NULL"} { error "clock gate copy [$inst getName]: its original [$property getValue] is gone" }
         foreach pin {GATE SCE} {
             set copy_pin [$inst findITerm $pin]
             set original_pin [$original findITerm $pin]

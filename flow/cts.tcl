@@ -51,14 +51,17 @@ estimate_parasitics -placement
 report_stage 11_cts_tree
 report_taps tree
 
-# Port delays now count from the mean arrival of the tree.
+# Port delays now count from the mean arrival of the tree, by a reference register chosen on the estimated wires.
 set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin {*}$tree_repair_options
 puts "clock: [rejoin_gate_copies] clock-gate copy inputs joined to their original's"
-puts "clock: [delay_input_leaves $clock_input_margin $clock_pad_hold_guard $eco_skew_paths $clock_input_delay_cells clock_input_pad] leaves clocked later for inputs' ends"
+puts "clock: [delay_input_leaves $clock_input_margin $clock_input_hold_guard $eco_skew_paths $clock_input_delay_cells clock_input_pad] leaves clocked later for inputs' ends"
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 puts "clock: [take_back_far_pads {} clock_input_pad* $clock_pad_reach] delay cells taken out again"

@@ -48,6 +48,15 @@ proc extract_corners {name} {
     foreach corner $::corners {
         foreach scene [dict get $::scenes $corner] { read_spef -corner $scene $::build_dir/$name.$corner.spef }
     }
+    reference_arrival
+}
+# The port budgets' reference register is the one nearest the mean clock arrival, chosen when the constraints are
+# read, so they are read again on each extraction: read on zero-wire timing, they put the input paths 0.074 ns
+# better than on the extraction (trial R37, review L1), and R26's ECO saw +0.024 ns where sign-off saw -0.033 ns.
+proc reference_arrival {} {
+    read_sdc -mode func constraints/func.sdc
+    set_mode func
+    set_propagated_clock [all_clocks]
 }
 extract_corners 15_eco_before
 foreach corner $corners { read_spef -name 15_eco_before.$corner $build_dir/15_eco_before.$corner.spef }
@@ -348,6 +357,7 @@ report_stage 15_eco_routed
 # functional mode's setup is out of view there.
 set record [cell_record]
 global_route -start_incremental
+puts "eco: [rejoin_gate_copies] clock-gate copy inputs joined to their original's after the routed repair"
 puts "eco: [delay_input_leaves $eco_skew_margin $clock_pad_hold_guard $eco_skew_paths $clock_input_delay_cells clock_skew_pad] clock leaves clocked later for inputs' ends"
 legalize $record
 puts "eco: [take_back_far_pads $record clock_*_pad* $clock_pad_reach] delay cells taken out again"

@@ -12,11 +12,14 @@ foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $
 # Estimates on the global routes take the capacitance that sign-off extracts at the slow corner, where the
 # LEF's is about a quarter of it. The fast corner keeps the LEF's, since the same value there took the hold
 # buffers that this stage inserts from about 560 to 2,060.
-foreach layer {met1 met2 met3 met4} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set resistance [expr {[$tech_layer getResistance] / [to_um [$tech_layer getWidth]] / 1000.0}]
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $signal_wire_capacitance -corner slow
+proc slow_layer_rc {} {
+    foreach layer {met1 met2 met3 met4} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set resistance [expr {[$tech_layer getResistance] / [to_um [$tech_layer getWidth]] / 1000.0}]
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $::signal_wire_capacitance -corner slow
+    }
 }
+slow_layer_rc
 
 proc overflow_count {report} {
     if {![file exists $report]} { return 0 }
@@ -28,6 +31,11 @@ proc overflow_count {report} {
 file delete $build_dir/reports/12_grt.congestion.rpt $build_dir/reports/12_grt_repaired.congestion.rpt
 global_route -congestion_report_file $build_dir/reports/12_grt.congestion.rpt -verbose
 if {[set overflow [overflow_count $build_dir/reports/12_grt.congestion.rpt]]} { error "global route: $overflow gcells over capacity" }
+estimate_parasitics -global_routing
+# The port budgets' reference register again, on the routed estimates
+read_constraints
+set_propagated_clock [all_clocks]
+slow_layer_rc
 estimate_parasitics -global_routing
 report_stage 12_grt_routed
 

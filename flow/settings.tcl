@@ -133,9 +133,11 @@ set clock_leaf_share 0.9
 # Inputs' ends under this setup slack on the tree's estimates get a later clock at their leaf, by one of these
 # cells, where the registers of the leaf keep the margin on the paths that they start and the hold guard at the
 # fast corner on those that they capture; the ECO does the same on its extraction with its own margin. Up to so
-# many paths are looked at. The guard covers the B-step's 20 ps more of hold uncertainty, with 10 ps for the
-# difference between the extractions.
+# many paths are looked at. The ECO's guard covers the B-step's 20 ps more of hold uncertainty, with 10 ps for
+# the difference between the extractions; the clock stage's adds the 50 ps by which its estimates moved from the
+# extraction on one leaf (review L3).
 set clock_input_margin 0.05
+set clock_input_hold_guard 0.08
 set clock_input_delay_cells {
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -143,6 +145,9 @@ set clock_input_delay_cells {
 set clock_pad_hold_guard 0.03
 # Farthest that legalization may take a clock delay cell from the driver that it feeds
 set clock_pad_reach 40
+# How far a later leaf may come after the latest clock sink: a part of the 0.19 ns that run R26 left under the
+# skew limit at ss
+set clock_pad_latency_room 0.1
 set eco_skew_margin 0.05
 set eco_skew_paths 200
 set clock_gate_master sky130_fd_sc_hd__sdlclkp*

@@ -18,15 +18,15 @@ set_propagated_clock [all_clocks]
 
 # Inputs and outputs by edge
 set groups {
-    "name lanes, west"  {name_*} {}
-    "results, east"     {result_ready*} {result_*}
-    "export, north"     {export_ready} {export_*}
-    "ring, south"       {ring_* scan_in* test_mode} {ring_* scan_out*}
+    "name lanes, west"  {name_valid* name_data* name_length* name_kind* name_last* name_start* name_end*} {name_ready*}
+    "results, east"     {result_ready*} {result_valid* result_data*}
+    "export, north"     {export_ready} {export_valid export_data* export_header export_last}
+    "ring, south"       {ring_in_data* ring_in_frame ring_rst_n} {ring_out_data* ring_out_frame}
 }
 set failed 0
 foreach {group inputs outputs} $groups {
-    set from [lsearch -all -inline -not [get_ports -quiet $inputs] [get_ports -quiet clk]]
-    set to [lmap port [get_ports -quiet $outputs] { if {[get_property $port direction] eq "output"} { set port } else continue }]
+    set from [get_ports -quiet $inputs]
+    set to [get_ports -quiet $outputs]
     foreach {side kind ports} [list inputs -from $from outputs -to $to] {
         if {![llength $ports]} continue
         set paths [find_timing_paths $kind $ports -path_delay max -group_path_count 1 -endpoint_path_count 1]
