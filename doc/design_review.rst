@@ -10,13 +10,15 @@ cycle to S4 and keeps pending inserts for three advances. A fourth set (C1
 to C11) was worked through the clock's move to the southwest corner (the
 spine, the branch points, the SRAM leaves and the pin move) by a reviewer who
 had no part in it, on the plan and on the estimates of the trial layout of
-run R18. The corner entry was then given up for this release (see the
-floorplan's Clocks section), and the rows say which findings still apply.
-A fifth set (K1 to K6) was worked through the second corner entry, the feed
-to the hub of commit e1e3636, by a reviewer who had no part in it, on the
-plan, the change and the layouts of runs R24 to R26; that entry is not in
-this release either. Where a case of that
-set found no fault, the row gives the reason and the evidence, with severity
+run R18. That corner entry was given up, and the rows say which findings
+still apply. A fifth set (K1 to K6) was worked through the second corner
+entry, the feed to the hub of commit e1e3636, by a reviewer who had no part
+in it, on the plan, the change and the layouts of runs R24 to R26; that entry
+was taken back for release 1.1. A sixth set (L1 to L10) was worked through
+the entry of release 1.2, the same feed with each of R26's failures mended
+(trials R35 to R37 and the change up to them), by another reviewer who had
+no part in it, each with a failing case taken from the trial layouts. Where a
+case found no fault, the row gives the reason and the evidence, with severity
 "none". Each row gives the failing case, its severity, the fix (or why
 there is none) and the test or run that shows it closed. Test names are the
 bench's runs (``tb/``), and runs are recorded in ``runs/``.
@@ -229,9 +231,10 @@ bench's runs (``tb/``), and runs are recorded in ``runs/``.
        its new rule for the corner fails every build (x + y = 1,056 um
        against 40).
      - high
-     - The rule follows the stage: the hub's slot before the trunk is built,
-       the corner after (tried in runs R28 and R29); not in this release.
-     - Layout check of run R26 (fails as found).
+     - The rule follows the stage: the hub's slot on the detailed
+       placement, the corner on the final layout, and CI's form checks both
+       (see L6).
+     - Layout check of run R41.
    * - K2
      - Eighteen register clock pins came to 257 ps of slew at tt against the
        sign-off's 150 ps: the repair after the tree moved their registers up
@@ -240,10 +243,11 @@ bench's runs (``tb/``), and runs are recorded in ``runs/``.
        The own clock check measures no slew, and the B-step may not move a
        register.
      - high
-     - Registers, clock gates and tree cells held in place through that
-       repair (runs R28 and R29); a slew line in the own clock check is not
-       written yet. Not in this release.
-     - Sign-off's clocks check of run R26 (fails as found).
+     - That repair moves no cell (holding registers, gates and tree cells
+       in place instead, runs R28 and R29, broke hold in the ECO), and the
+       own clock check reads the register clock-pin slew at tt.
+     - Trial R35 (farthest register 220.8 um from its leaf), sign-off's
+       clocks check and own clock check of run R41.
    * - K3
      - The feed's variation is not taken off port paths: ``export_ready`` to
        the export queue saw its launch at the hub 0.860 ns after the pin and
@@ -251,27 +255,32 @@ bench's runs (``tb/``), and runs are recorded in ``runs/``.
        paths pay about 0.08 ns on the shared part against 0.04 ns before,
        more than the 0.024 ns left on the ECO's extraction.
      - medium
-     - Input ends within 0.10 ns of missing setup get a later clock at their
-       leaf in the ECO, and buffers at the pin and hub give the port's
-       driver 12 fF in place of 44 (runs R28 and R29); not in this release.
-     - Sign-off's setup of run R26 (-0.033 ns, fails as found).
+     - Input ends short of setup get a later leaf at the clock stage and in
+       the ECO, bounded by the hold of what their registers capture, and
+       every stage now judges port paths against the reference register
+       that sign-off picks (see L1 and L2).
+     - Sign-off's setup of run R41, port groups of run R41.
    * - K4
      - The integration notes of that change kept release 1.0's latencies
        (3.48, 1.93, 1.30 ns) where the layout gives 3.839, 2.146 and 1.452
        ns, and the pin map kept ``clk`` at 1,056 um.
      - medium
-     - The notes describe the layout of this release, whose pin and
-       latencies they give; they are redrawn with the entry when it comes.
-     - This document and ``doc/integration.rst``.
+     - The notes describe the layout of the release they come with: for
+       release 1.2 the pin map and latencies of run R41.
+     - ``doc/integration.rst``.
    * - K5
      - The in-place retiming of an SRAM leaf destroys the wire of the
        feeding buffer's input net too, here a tap net of 679 um and 184
        sinks, whose stage then read 0.02 ns less than when the cell was
        chosen.
      - low
-     - None yet. The SRAM pins stayed inside the registers' window (skew
-       0.512 ns at ss in run R26).
-     - Own clock check of run R26.
+     - None. The router reroutes whole nets, so a new cell's input pin
+       takes its net's whole wire with it; the ECO times the stage again on
+       its next extraction, and the clock check measures it on the
+       sign-off's parasitics. The retimed SRAM pins stayed inside the
+       registers' window in runs R26 and R41; R41's earliest sink is an SRAM
+       leaf that was not retimed.
+     - Own clock check of runs R26 and R41.
    * - K6
      - The plan said the chain inverters stand at most 1,300 um apart, but
        capture band 0's chain has legs of 1,609 and 1,728 um behind an
@@ -282,3 +291,88 @@ bench's runs (``tb/``), and runs are recorded in ``runs/``.
      - The plan's Clocks section states what was measured; the wire rule
        went with the corner entry.
      - This document.
+   * - L1
+     - Every stage read the constraints before its wires were known, so
+       ``at_mean_arrival`` chose the port budgets' reference register on
+       zero-wire timing, while sign-off reads them after its parasitics. On
+       trial R37's extraction the worst ``export_ready`` end read +0.038 ns
+       that way and -0.036 ns with the constraints read again; R26's ECO saw
+       +0.024 ns where sign-off saw -0.033 ns.
+     - high
+     - The clock stage, the global route and both ECOs read the constraints
+       again once the wires are estimated or extracted.
+     - Trial R40 and run R41 (setup at ss).
+   * - L2
+     - The feed is shared by every sink, but port paths get no reconvergence
+       credit for it: the late-against-early spread on the shared part is
+       0.081 ns at ss against 0.038 ns with the pin at the hub, so every
+       ``clk`` port path pays about 0.043 ns more (0.018 ns of hold at ff).
+     - medium
+     - Accepted as the cost of the entry, and stated in
+       ``doc/floorplan.rst`` with each port group's worst slack; the ends
+       short of margin get a later leaf within their registers' setup and
+       hold.
+     - Port groups of run R41 (``make port-groups``).
+   * - L3
+     - The clock stage judged a later leaf's hold on placement estimates,
+       which moved up to 50 ps from the extraction on one leaf, with a
+       30 ps guard.
+     - medium
+     - The clock stage's guard is 80 ps; the ECO keeps 30 ps on its
+       extraction.
+     - Trial R40.
+   * - L4
+     - The ECO's pads were bounded before legalization, which then put 19
+       cells over 12 rows from their place in trial R37, one 381.7 um, and
+       hold fell to -0.495 ns.
+     - high
+     - A pad legalized more than 40 um from the driver that it feeds comes
+       out again. Taking one out can make a launching leaf early again
+       (R39: -0.511 ns at an export SRAM); a recheck of every pad after the
+       take-back, at every corner, mended that on a replay but is not in
+       release 1.2, whose layout met hold without it (R40: +0.052 ns).
+     - Trials R39 and R40, run R41.
+   * - L5
+     - Only the repair after the tree was kept from moving cells; the
+       global route's repair still moved 79 registers by more than 10 um in
+       trial R36, at most 38 um.
+     - low
+     - None: those moves are short, and the own clock check and sign-off
+       judge the clock-pin slew at tt.
+     - Run R41 (clock-pin slew at tt).
+   * - L6
+     - The layout check's corner rule followed the feed's instance name, so
+       a final layout without the feed passed it.
+     - medium
+     - The rule follows the stage that the target names (``NRU_STAGE``),
+       and ``test-check-layout`` sees the routed rule refuse the detailed
+       placement, where ``clk`` still holds the hub's slot.
+     - ``make test-check-layout``.
+   * - L7
+     - ``delay_input_leaves`` failed on an empty timing query, kept a pad
+       whose ends gained nothing, and had no latency bound.
+     - low
+     - Empty results take the guard, a pad must gain 5 ps on its ends, and
+       a later leaf stays within 0.1 ns of the latest sink. An end whose
+       worst path starts at a register is still not looked at.
+     - Trial R40.
+   * - L8
+     - The hold set of a padded leaf left out the clock gates under it.
+     - low
+     - The gates count with the registers.
+     - Trial R40.
+   * - L9
+     - ``scripts/port_groups.tcl`` ran under no target, and its ring group
+       held the clock and test ports.
+     - low
+     - ``make port-groups`` runs it on the sign-off's parasitics, with the
+       groups as the constraints list them.
+     - Run R41.
+   * - L10
+     - The copies' rejoin ran at the clock stage and the global route but
+       not in the ECO, whose routed repair can rebuild logic too; a missing
+       original was not caught.
+     - medium
+     - The ECO joins copies again after its routed repair, and a missing
+       original stops the stage.
+     - Trial R40 (0 joined in the ECO, 0 copies unlike their original).

@@ -77,9 +77,8 @@ Pins
 Name pins lie on the west edge in three bands, one for each lane, lane 0 to
 the north, so that each lane's input registers sit next to its pins. Result
 pins are on the east edge, export pins on the north edge, and the ring, scan
-and test pins on the south edge. ``rst_n`` is at the southwest corner, and
-``clk`` at the middle of the west edge (see Clocks, which also gives why it
-is not at the southwest corner). Pins use met3 on the west and east edges and
+and test pins on the south edge. ``rst_n`` and ``clk`` are at the southwest
+corner, beside the chip's clock generator (see Clocks). Pins use met3 on the west and east edges and
 met2 on the north and south edges.
 
 Timing budgets
@@ -110,50 +109,103 @@ Clocks
 ``clk`` has about 26,700 register clock pins and the 24 SRAM clock pins. Four
 in five of them lie in the lane region, the 825 um west of the macro block, and
 the rest in the capture bands, along the north strip (the back stages and the
-transport across the block) and in the east strip (the result queues). From
-the southwest corner the farthest sinks are 5.2 mm away (Manhattan), and from
-the middle of the north edge the lane region's south end is 3.2 mm away, with
-2,000 registers for every tap there. ``clk`` therefore enters at the middle of
-the west edge, beside the lane region: there the lane taps are at most 1.5 mm
-away and the farthest taps, in the east strip and the north strip's east end,
-about 3.9 mm. Those far taps serve a few hundred registers each, so their
-shallower trees make up for part of the longer trunk.
+transport across the block) and in the east strip (the result queues). The
+requirements put the clock's entry at the southwest corner, beside the chip's
+clock generator, but from there the farthest sinks are 5.2 mm away. So the
+trunk has its hub at the middle of the west edge, beside the lane region,
+where the lane taps are at most 1.5 mm away and the farthest taps, in the east
+strip and the north strip's east end, about 3.9 mm; and a feed brings the
+clock from the corner pin to the hub.
 
-The requirements place the clock's entry at the southwest corner, beside the
-chip's clock generator, and this layout does not meet that: the chip must
-bring ``clk`` about 1,040 um up the block's west edge, and that part of its
-path is outside the block's measured insertion delay. A layout with the pin
-at the corner was tried (run R18). Its trunk had a spine that every sink
-shared (the pin's buffer, an inverter beside it and one at the lane region's
-centre, 1,428 um apart) and chains from there and from the lane region's east
-side to the same taps, 4,927 um along the trunk to the farthest. On the ECO's
-extraction with the sign-off's rules, before any padding, its sinks came at a
-mean of 4.30 ns and the latest at 5.11 ns, over the 4.5 ns limit and 0.81 ns
-after the mean, against 3.65 and 3.93 ns for the trunk below (run R15). The
-shared spine saved little OCV, because insertion grew by as much as the
-shared part (design review C1 and C6). Its ECO then padded 379 clock leaves,
-and the hold repair behind that left weak buffers on the long nets into an
-SRAM's data pins, with slews up to 4.35 ns, so the stage stopped.
+The feed
+~~~~~~~~
 
-A second form keeps the trunk below as it is and adds a feed: the pin moves
-to the corner once placement and repair are done (moved earlier, in run R23,
-it changed the placement and the repair after the tree diverged), and a
-``clkinv_16`` beside the pin drives 1,041 um of wire to an inverter at the
-hub, which drives the chains' roots. The feed is shared by every sink and
-cost 0.44 ns at ss on the ECO's extraction (run R24). With the ECO's fix for
-SRAM leaves below, run R26 read 4.093 ns of insertion delay and 0.512 ns of
-skew at ss on the sign-off's parasitics, and 1.548 and 0.192 ns at ff, so both
-clock targets and the entry were met. That layout did not pass sign-off,
-though. Setup at ss missed by 0.033 ns on ``export_ready`` into the export
-queue, since the feed's variation is not taken off port paths (about 0.08 ns
-of pessimism on the shared part, against 0.04 ns with the pin at the hub).
-Eighteen register clock pins came to 257 ps of slew at tt against the
-sign-off's 150 ps, because the repair after the tree moved their registers up
-to 590 um from their leaves. The equivalence check also found no partner for
-the 2,288 clock-gate copies on that netlist, where it pairs them on this one,
-and the cause has not been found. So the entry stays at the middle of the west
-edge in this release and is listed in ``signoff/pending``, with the fixes
-tried so far in the run records (runs R23 to R29).
+The pin keeps the hub's slot through placement and repair and moves to the
+corner (18 um above the south edge, the lowest slot clear of the pin placer's
+keep-out) when the trunk is built. Moved before placement, in run R23, it
+changed the placement and the repair after the tree diverged; moved after, the
+data placement is the one that the hub's pin gives, and the clock net takes no
+part in it. A ``clkinv_16`` beside the pin drives 1,041 um of wire up the west
+edge to a ``clkinv_16`` at the hub, which drives the 26 chains' roots, and the
+two inversions keep the clock's polarity. The trunk's nets, the feed among
+them, are routed at twice the width and spacing on met3 and met4.
+
+The port's driving cell is the ``buf_2`` that the constraints set on every
+input. Stage by stage on the sign-off's parasitics of run R41:
+
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+stage                           ss load     ss slew     ss delay    ff load     ff slew     ff delay
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+port (``buf_2``) into the pin   43.6 fF     0.342 ns    0.261 ns    42.5 fF     0.158 ns    0.115 ns
+feed ``clkinv_16``, 1,041 um    215.5 fF    0.269 ns    0.337 ns    192.1 fF    0.109 ns    0.117 ns
+hub ``clkinv_16``, 26 roots     73.5 fF     0.112 ns    0.248 ns    71.3 fF     0.055 ns    0.108 ns
+pin to the roots                                        0.846 ns                            0.339 ns
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+These are the launch side of the sign-off's reports, with the 5% late derate.
+The port's driver sees the pin's wire and the inverter's input, 44 fF, and
+the feed inverter drives 1,041 um of wire at about 0.2 pF.
+
+Against the pin at the hub, where a ``clkbuf_16`` beside it drove the roots
+(0.085 and 0.317 ns at ss in run R34), the feed adds 0.444 ns to the
+insertion delay at ss and 0.182 ns at ff. Buffers in place of the two
+inverters give the port's driver 12 fF in place of 44 but cost 0.17 ns more (run R29), and the
+insertion delay has the room: R41 reads 4.111 ns at ss against the 4.5 ns
+limit. The skew does not quite: 0.705 ns at ss against 0.7 in R41, from an
+SRAM leaf that the ECO left early (3.406 ns) to an export address register
+whose leaf the clock stage made later (4.111 ns), which is open.
+
+The feed is shared by every sink, so register-to-register paths get its
+variation back as reconvergence credit, but port paths do not: their launch is
+the reference register's mean arrival, taken with the late derate, and their
+capture is a register's arrival with the early one. On the shared part that
+spread is 0.081 ns at ss against 0.038 ns with the pin at the hub (trial R36
+and run R34), so every
+``clk`` port path pays about 0.043 ns at ss (and hold about 0.018 ns at ff);
+the ring's ports are on ``ring_clk`` and pay nothing. Each port group's worst
+setup slack at ss on the sign-off's parasitics (``make port-groups``):
+
+==================  ==========  ==========  ==========  ==========
+port group          R34 in      R41 in      R34 out     R41 out
+==================  ==========  ==========  ==========  ==========
+name lanes, west    +0.217      +0.539      +2.251      +2.081
+results, east       +0.148      +0.425      +1.669      +0.601
+export, north       +0.006      +0.069      +1.326      +1.047
+ring, south         +19.283     +19.450     +21.814     +21.898
+==================  ==========  ==========  ==========  ==========
+
+(ns, worst setup slack at ss from the group's inputs and to its outputs.) The
+inputs gained from the later leaves; the outputs, whose launch is a register
+and whose capture is the reference, paid the feed.
+
+The export queue's words take ``export_ready`` into a ``sedfxtp`` data pin
+with 0.885 ns of setup at ss, through the queue's shift logic, and are clocked
+from the north strip's taps up to 0.5 ns before the mean arrival. Input ends
+short of 0.05 ns of setup on the tree's estimates therefore get a later leaf at
+the clock stage: a delay cell (``clkbuf_1`` up to ``clkdlybuf4s25_2``) in front
+of the leaf's driver, kept only while every register and clock gate under it
+keeps 0.05 ns of setup on the paths that it starts and 0.08 ns of hold at ff on
+those that it captures, while the leaf stays within 0.1 ns of the latest sink,
+and while its ends gain (``delay_input_leaves`` in ``flow/common.tcl``). The
+ECO does the same on its extraction with a 0.03 ns hold guard, so that the
+B-step's 20 ps more of hold uncertainty stays covered. The port budgets count
+from a reference register that ``at_mean_arrival`` picks when the
+constraints are read, so every stage reads them again once its wires are
+estimated or extracted: read before, they put input paths up to 0.074 ns better
+than on the same extraction (trial R37).
+
+Registers stay beside their leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run R26 the repair after the tree moved registers along late paths, up to
+590 um from the leaves that the tree had built for them, and 18 clock pins came
+to 257 ps of slew at tt against 150. That repair now moves no cell; the trees
+are built after the last large move, and later repairs move registers only a
+little (under 72 um in trial R40). The own clock check reads the register
+clock-pin slew at tt (123 ps in R41, against 257 in R26).
+
+Inverters and their spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At ss_100C_1v60 a clock wire costs 0.33 fF/um (measured on the sign-off's
 parasitics with ``scripts/wire_rc.py``). Its resistance on R15's sign-off
@@ -178,7 +230,7 @@ An inverter stage is half as slow as a buffer, whose two internal stages both
 pay. So the trunk is made of ``clkinv_16`` spaced at most 1,300 um apart, with
 an even number in each chain so that the taps keep the clock's polarity. Its
 slew stays near 0.5 ns at ss, inside the 0.8 ns of the B-step. The 3.9 mm to
-a far tap takes four inverters and about 2.0 ns, with the buffers at the pin.
+a far tap takes four inverters and about 2.0 ns after the hub.
 That leaves about 2 ns of the 4.5 ns limit for the levels under a tap: the
 tap's own tree, the clock gate, and the gated tree.
 
@@ -189,9 +241,9 @@ by query on the floorplan:
   two in the east strip, and one on each row of capture bands inside the macro
   block (taps of their own for the SRAM clock pins, in the middle channel,
   overflowed global routing and were dropped in run R06);
-- one ``clkbuf_16`` at the pin, which drives a ``clkbuf_4`` root for each
-  chain, and from each root a chain of inverters up or down the lane region's
-  west side to the tap's row and then across to the tap;
+- the hub's inverter, which drives a ``clkbuf_4`` root for each chain, and
+  from each root a chain of inverters up or down the lane region's west side
+  to the tap's row and then across to the tap;
 - every register and clock gate on the clock net goes to its nearest tap.
 
 A clock gate whose registers spread wider than 120 um is copied, one copy for
@@ -206,6 +258,16 @@ latest sink is early get delay cells in front of their first inverter, a cell
 a round. A cell goes in only where its delay is at most 75% of the delay
 still missing, and the smallest is a ``clkbuf_2`` of 0.30 ns, so a tap can
 stay up to 0.40 ns early; the ECO's leaf padding takes up what remains.
+
+Each copy keeps the name of its original, and a repair that rebuilds the
+enable logic of one but not the other leaves them equal in function but built
+otherwise, which the equivalence check cannot pair (in run R26 one original's
+enable left all 2,288 copies without a partner). After each repair that can
+rebuild logic, a copy whose enable or test input is driven unlike its
+original's is joined to the original's net (``rejoin_gate_copies``).
+
+Leaf padding and SRAM leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Up to release 1.0 the skew was 0.726 ns at ss (run R15) against 0.7, from two
 export SRAMs' clock pins. They were sinks of the tree like registers and
@@ -242,7 +304,13 @@ arrival (or 0.5 ns before the latest) a delay cell in front of its driver,
 of at most 90% of its distance to the mean (``pad_early_leaves`` in
 ``flow/eco.tcl``); early SRAM clock pins that share a leaf get a
 ``clkbuf_8`` of their own first. The driver still drives its sinks, so the
-clock slew at the pins does not change.
+clock slew at the pins does not change. A pad delays the capture of every
+path into its registers, so each is the largest cell, within that share,
+that keeps 0.03 ns of hold at ff on them (or what they had): in trial R35,
+without that bound, the padding left hold at -0.263 ns and its repair 193
+slew faults. A pad that legalization puts more than 40 um from the driver
+that it feeds comes out again, since on such a wire it gives about twice its
+delay (a cell went 381.7 um in trial R37).
 
 Insertion delay must stay within 4.5 ns and skew within 0.7 ns over every
 sink, SRAM pins included, which ``scripts/check_clock.tcl`` measures at each

@@ -4,12 +4,14 @@ Runs
 One row a run that decided something; the record of each is beside this
 file. Slack is the worst over modes and corners as the run measured it: the
 flow's own estimate for R01 and R02, the sign-off's for R03 to R06, R15, R16,
-R19, R22, R26, R31 and R34, the sign-off's ``--only slack,electrical,clocks`` for
+R19, R22, R26, R31, R34 and R41, the sign-off's ``--only slack,electrical,clocks`` for
 the trials R07 to R14, as reported with the run for R17, and the ECO's own
-extraction for the trials R18, R21, R24, R25, R27 to R30, R32 and R33 (R23 after
-its tree). R10 changed no figure. The records are r07_routed_eco_trials.rst,
+extraction for the trials R18, R21, R24, R25, R27 to R30, R32, R33 and R35 to R40
+(R23 and R35 after their tree, R38 on the filled layout's estimates). R10
+changed no figure. The records are r07_routed_eco_trials.rst,
 r15_final_signoff.rst, r18_corner_clock.rst, r19_release_1_1.rst,
-r23_r30_corner_clock.rst, bstep_eco.rst (R33) and r34_release_1_1.rst.
+r23_r30_corner_clock.rst, bstep_eco.rst (R33), r34_release_1_1.rst and
+r35_r41_corner_entry.rst.
 Area is standard-cell area without fill.
 
 ===  ============================  ========================  ========  ========  =========  ========  ===========  ==========
@@ -48,6 +50,13 @@ R31  b4eb341, A-step, whole        A-step PASS, skew met     +0.006    0        
 R32  b4eb341, B-step trial         B-step move limit         -0.018    n/a       +0.031     0         n/a          n/a
 R33  9800f0b, B-step trial         B-step sizing mends       +0.019    0         +0.031     0         n/a          n/a
 R34  154ae0e, both steps, release  release 1.1               +0.006    0         +0.031     0         0            1.41
+R35  corner trial                  repair moves no cell      -0.284    -6.20     -0.263     0         n/a          n/a
+R36  corner trial                  later leaves, hold bound  -0.133    -0.66     +0.030     0         n/a          n/a
+R37  corner trial                  far pads, port reference  -0.026    -0.34     -0.495     0         n/a          n/a
+R38  corner trial, to the fill     clock-gate copies joined  -0.329    -13.44    -0.089     0         n/a          n/a
+R39  corner trial                  take-back costs hold      +0.078    0         -0.610     0         n/a          n/a
+R40  cca5b6c's flow, ECO trial     release 1.2 candidate     +0.065    0         +0.052     0         n/a          n/a
+R41  cca5b6c, A-step, release      A-step PASS, skew 0.705   +0.069    0         +0.052     0         0            1.39
 ===  ============================  ========================  ========  ========  =========  ========  ===========  ==========
 
 Releases
@@ -65,4 +74,5 @@ candidate  39dcf3d  R19, R22  SIGNOFF PASS (30)       no verdict (lost)       ow
 candidate  e1e3636  R26       SIGNOFF FAIL            not run                 setup, clock-pin slew, equivalence
 candidate  b4eb341  R31, R32  SIGNOFF PASS (30)       ECO fails (R32)         B-step; clock entry; clean release run
 1.1        154ae0e  R34       SIGNOFF PASS (30)       SIGNOFF PASS (31)       clock entry (middle of the west edge)
+candidate  cca5b6c  R41       SIGNOFF PASS (30)       ECO leaves faults       own clock skew 0.705 ns at ss; B-step
 =========  =======  ========  ======================  ======================  ==========================================
