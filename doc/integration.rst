@@ -9,14 +9,16 @@ around it must provide and what it may rely on. Ports and protocols are in
 Clocks and resets
 -----------------
 
-``clk`` (108 MHz) enters at the middle of the west edge, beside the lane
-region that holds four in five of its sinks, and ``rst_n`` at the southwest
-corner. The chip's clock generator sits at the southwest corner, so the chip
-must bring ``clk`` about 1,040 um up the west edge to the pin; that wire and
-its buffers are not in the block's insertion delay below, and a move of the
-pin to the corner is not in this release (:doc:`floorplan`, Clocks). ``clk``
-drives a trunk of inverter chains to taps over the lane region and the macro
-block, and the block's own tree below them (:doc:`floorplan`, Clocks). ``ring_clk`` (25 MHz) is
+``clk`` (108 MHz) and ``rst_n`` enter at the southwest corner, beside the
+chip's clock generator: ``clk`` 17.3 um above the south edge on the west
+edge. Inside, a feed of 1,041 um brings ``clk`` up the west edge to a hub
+beside the lane region that holds four in five of its sinks, and from there
+a trunk of inverter chains runs to taps over the lane region and the macro
+block, with the block's own tree below them (:doc:`floorplan`, Clocks). The
+feed is part of the block's insertion delay below. This entry is the layout
+of commit cca5b6c and later; release 1.1 (commit 154ae0e) has ``clk`` at the
+middle of the west edge, 1,056 um up, and the chip must bring the clock to it
+there. ``ring_clk`` (25 MHz) is
 asynchronous to ``clk`` and drives only the ring node and the synchronisers on
 the ring side. The two clocks need no phase relation.
 
@@ -96,7 +98,8 @@ Both steps are handed over as the same set of views, which ``make views``
 builds from each step's routed database into ``build/flow/handoff/a-step``
 and ``build/flow/handoff/b-step``. None of them is committed. For release 1.1
 they were built from a build of commit 154ae0e whose final DEFs of both steps
-equal those of its release run R34 (:doc:`../runs/r34_release_1_1`).
+equal those of its release run R34 (:doc:`../runs/r34_release_1_1`). No views
+were built for the corner layout of commit cca5b6c, whose B-step is not made.
 
 ============================  ===============================================================
 view                          content
@@ -136,27 +139,26 @@ The chip must provide the following.
   ==============  ================  ================  ================
   clock           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
   ==============  ================  ================  ================
-  ``clk``         3.48 ns           1.93 ns           1.30 ns
+  ``clk``         3.83 ns           2.14 ns           1.45 ns
   ``ring_clk``    0.86 ns           0.50 ns           0.35 ns
   ==============  ================  ================  ================
 
   These are the mean arrivals at the port registers, without derates, on the
-  A-step layout of commit b4eb341 (run R31: 3.477, 1.933 and 1.297 ns),
-  whose every sign-off figure the release run of release 1.1 (run R34,
-  commit 154ae0e) repeats to the last digit, port-register skew included;
-  they were not measured again in R34. They are the same to 10 ps as on the
-  layouts of runs R13 and R15, whose B-step's were within 1 ps of them. The latest sink of ``clk`` at ss, a register, comes at
-  3.74 ns on the sign-off's parasitics.
+  sign-off's parasitics of the A-step of commit cca5b6c (run R41: 3.826,
+  2.138 and 1.446 ns for ``clk``; 0.861, 0.498 and 0.349 ns for
+  ``ring_clk``). The feed from the corner adds 0.44 ns at ss to release 1.1's
+  figures (3.48, 1.93 and 1.30 ns, runs R31 and R34), which hold for that
+  release. The latest sink of ``clk`` at ss, a register, comes at 4.11 ns.
+  The B-step of this layout is not made, so its latencies are not measured.
 
 - Pin map. Signal pins sit on the edges as below (span along the edge from
   the die's lower left corner, from ``scripts/pin_map.py`` on the A-step's
-  final DEF of run R19, whose pins run R31's layout keeps; the LEF is the
-  reference).
+  final DEF of run R41; the LEF is the reference).
 
   =====  =====  ==============================================  ========  ====================
   edge   layer  pins                                            count     span (um)
   =====  =====  ==============================================  ========  ====================
-  west   met3   ``clk``                                         1         1,056
+  west   met3   ``clk``                                         1         17.3
   west   met3   ``rst_n``                                       1         60
   west   met3   name lanes (``name_*``), lane 0 to the north    807       336 to 2,034
   east   met3   ``result_valid``, ``result_data``,              90        66 to 2,100

@@ -13,60 +13,61 @@ ECO (see [doc/integration.rst](doc/integration.rst)).
 
 ![layout](doc/layout.png)
 
-The routed A-step layout of release 1.1 (commit 154ae0e, run R34): the lane
-region to the west, the twelve SRAMs to the east, each labelled by its role
-(drawn by `make pictures` with `flow/image.tcl` from the final DEF, without
-supply wires; R34's build draws both pictures byte for byte as committed).
-[doc/clock_tree.png](doc/clock_tree.png) draws the clock wires alone, trunk
-included.
+The routed A-step layout of commit cca5b6c (run R41), with `clk` at the
+southwest corner: the lane region to the west, the twelve SRAMs to the east,
+each labelled by its role (drawn by `make pictures` with `flow/image.tcl` from
+the final DEF, without supply wires; drawn on trial R40's build, whose final
+DEF equals R41's byte for byte). [doc/clock_tree.png](doc/clock_tree.png)
+draws the clock wires alone, the feed from the corner and the trunk included.
 
 ## Status
 
-**Release 1.1 is commit 154ae0e.** Run R34 was `make signoff THREADS=8
-SIGNOFF_ARGS=--release` on a clean clone of it with `build/` empty
-([runs/r34_release_1_1.rst](runs/r34_release_1_1.rst)); the commits after
-it change documents only, none of them a build input.
+**Release 1.1 is commit 154ae0e and stays the release.** Run R34 was
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean clone of it
+([runs/r34_release_1_1.rst](runs/r34_release_1_1.rst)): SIGNOFF PASS nru
+(30) and SIGNOFF PASS nru_b (31), every own check passing, with `clk` at the
+middle of the west edge. Its figures are in that record and in the B-step
+table below.
 
-- A-step: **SIGNOFF PASS nru** (30 passed, `--release`, record included): setup +0.006 ns at ss, hold +0.051 ns at ff, port-register skew 0.240 ns, clock-pin slew 119 ps at tt.
-- B-step: **SIGNOFF PASS nru_b** (31 passed, `--release`, record included): setup +0.007 ns, hold +0.031 ns with 60 ps of uncertainty, no pin over 0.8 ns.
-- Own checks: all pass in R34 (layout check, hold-buffer share, equivalence, flow gate, scan shift, X check, the clock check at ss and ff on the sign-off's parasitics, and for the B-step the step comparison and its bad input, the equivalence of the steps and the hold-buffer share). The clock check reads 3.742 ns of insertion delay and 0.495 ns of skew at ss (1.413 and 0.201 ns at ff), so release 1.0's skew miss (0.726 ns) is closed.
+**The layout of this commit has `clk` at the southwest corner; release 1.2
+is not made.** Run R41 was the same clean release run of commit cca5b6c
+([runs/r35_r41_corner_entry.rst](runs/r35_r41_corner_entry.rst)); the
+commits after it change documents and `signoff/pending` only.
 
-Open, listed in [signoff/pending](signoff/pending):
+- A-step: **SIGNOFF PASS nru** (30 passed, `--release`, record included): setup +0.069 ns at ss, hold +0.052 ns at ff, port-register skew 0.285 ns, clock-pin slew 123 ps at tt.
+- Own checks of the A-step: layout check (the corner on the final layout), hold-buffer share 0.88%, equivalence (proved, clock-gate copies paired), flow gate and scan shift pass; the clock check passes at tt and ff but **fails at ss on skew, 0.705 ns against 0.70**.
+- B-step: **not made**. On this layout its routed repair undoes every round (setup -0.53 to -0.81 ns after routing, cause not found), and 11 pins over 0.8 ns and one over its load limit are left (trial R40, repeated by R41, which was stopped before the B-step's sign-off).
 
-- Clock entry. The requirements place it at the southwest corner; `clk` is at
-  the middle of the west edge, about 1,040 um north of it, so the chip must
-  bring the clock up the west edge ([doc/integration.rst](doc/integration.rst)).
-  Three ways were tried, each recorded in runs/: a spine from the corner
-  (R18: 5.11 ns of latency), a feed from the corner to the hub with the pin
-  moved before placement (R23: the placement changed and its repair
-  diverged), and the same feed with the pin moved after placement (R24 to
-  R26, fixes in R28 and R29). The best, R26, met the insertion delay and skew
-  (4.093 and 0.512 ns at ss on the sign-off's parasitics) but failed sign-off's
-  setup by 0.033 ns on `export_ready` and its clock-pin slew at tt on 18
-  registers that the repair after the tree had moved, and the fixes for those
-  broke hold (-0.488 and -0.297 ns). [doc/floorplan.rst](doc/floorplan.rst),
-  Clocks, gives the causes.
+Open, listed in [signoff/pending](signoff/pending) under clock/entry: the
+skew at ss (an SRAM leaf that the ECO left early at 3.406 ns, an export
+address register whose leaf the clock stage made later, at 4.111 ns) and the
+B-step on the corner layout. The causes of run R26's failures are closed on
+this layout: register moves after the tree (clock-pin slew 123 ps), the port
+paths (setup +0.069 ns, each port group in
+[doc/floorplan.rst](doc/floorplan.rst), Clocks), hold after the ECO's
+padding (+0.052 ns), and the equivalence of the clock-gate copies.
 
-| target | limit | measured | run | state |
+| target | limit | this layout (R41) | release 1.1 (R34) | state here |
 |---|---|---|---|---|
-| setup, func, ss_100C_1v60 | >= 0 | +0.006 ns | R34 | met |
-| hold, every mode and corner, 40 ps | >= 0 | +0.051 ns (ff) | R34 | met |
-| throughput, workload | >= 98% | 99.98% | R34 bench | met |
-| hit latency | <= 12 cycles | 12 | R34 bench | met |
-| clock insertion delay, SRAM pins included | <= 4.5 ns | 3.742 ns ss, 1.413 ns ff (own check) | R34 | met |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.495 ns ss, 0.201 ns ff (own check) | R34 | met |
-| clock entry | southwest corner | middle of the west edge | R34 (R18, R23 to R29 tried) | open |
-| port registers near the mean clock arrival | <= 0.5 ns | 0.240 ns | R34 | met |
-| clock-pin slew at tt | <= 150 ps | 119 ps | R34 | met |
-| max transition, capacitance, antenna | none over | none | R34 | met |
-| utilization at RTL freeze | 55% | about 54% | R02 | met |
-| utilization at placement (own routability bound) | 52% to 62% | 60.6% | R34 | met |
-| outline | 3,175.38 x 2,117.12 um | 6.7227 mm2 | R34 | met |
-| static IR drop | <= 3% | 0.75% VDD | R34 | met |
-| hold buffers | < 2% of cell area | 0.69% | R34 | met |
-| scan chains | <= 1,000 flops | 32 chains, longest 857, all flushed | R34 | met |
-| DRC, LVS, router | clean | pass, pass, 0 | R34 | met |
-| equivalence, routed netlist to RTL | proved | sign-off pass; own check proved | R34 | met |
+| setup, func, ss_100C_1v60 | >= 0 | +0.069 ns | +0.006 ns | met |
+| hold, every mode and corner, 40 ps | >= 0 | +0.052 ns (ff) | +0.051 ns | met |
+| throughput, workload | >= 98% | 99.98% | 99.98% | met |
+| hit latency | <= 12 cycles | 12 | 12 | met |
+| clock insertion delay, SRAM pins included | <= 4.5 ns | 4.111 ns ss, 1.609 ns ff (own check) | 3.742, 1.413 ns | met |
+| clock skew, SRAM pins included | <= 0.7 ns | **0.705 ns ss**, 0.296 ns ff (own check) | 0.495, 0.201 ns | open |
+| clock entry | southwest corner | 17.3 um from the corner | middle of the west edge | met |
+| port registers near the mean clock arrival | <= 0.5 ns | 0.285 ns | 0.240 ns | met |
+| clock-pin slew at tt | <= 150 ps | 123 ps | 119 ps | met |
+| max transition, capacitance, antenna | none over | none | none | met |
+| utilization at RTL freeze | 55% | about 54% (R02) | same | met |
+| utilization at placement (own routability bound) | 52% to 62% | 60.6% | 60.6% | met |
+| outline | 3,175.38 x 2,117.12 um | 6.7227 mm2 | same | met |
+| static IR drop | <= 3% | 0.75% VDD | 0.75% | met |
+| hold buffers | < 2% of cell area | 0.88% | 0.69% | met |
+| scan chains | <= 1,000 flops | 32 chains, longest 857, all flushed | same | met |
+| DRC, LVS, router | clean | pass, pass, 0 | pass, pass, 0 | met |
+| equivalence, routed netlist to RTL | proved | sign-off pass; own check proved | same | met |
+| B-step | signed off | not made | SIGNOFF PASS | open |
 
 Utilization is standard-cell area over the area open to cells. The 55% of
 the requirements is the figure at RTL freeze; the registered SRAM pins, a
@@ -92,7 +93,8 @@ um, with at most 3,000 instances changed; `scripts/compare_steps.py` counts
 the changes against the A-step's DEF and refuses any change to a macro, pin,
 flop, clock-tree cell or special net. Its sign-off configuration is
 `signoff/nru_b.toml` with its own limits file. The figures below are those
-of release 1.1 (run R34). Beyond release 1.0's script, a driver that has no
+of release 1.1 (run R34); on this commit's corner layout the B-step is not
+made (see Status). Beyond release 1.0's script, a driver that has no
 room to grow gets its old drive back, and last mends by sizing alone, timed
 on the sign-off's extraction, size down the loads of a net still over the
 aimed slew and grow buffers that the ECO added on a path under a 30 ps setup
@@ -140,10 +142,11 @@ signed off.
 | `signoff run signoff/nru.toml --only lock,design,bench` | the testbench's nine runs under the sign-off |
 | `make -f tools/sim.mk sim` / `sim-xcheck` | the same runs in Verilator, and in four states as the X check |
 | `make all THREADS=8` | synthesis, layout through detailed placement, reports, layout check |
-| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about 26 minutes in R34) |
+| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about 37 minutes in R41) |
 | `make bstep-gds THREADS=8` | the B-step ECO on the routed A-step and its GDS |
 | `make views THREADS=8` | the hand-off views of both steps |
 | `make pictures THREADS=8` | the two committed pictures in doc/ |
+| `make port-groups` | each port group's worst setup slack at ss on the sign-off's parasitics |
 | `make equivalence` | the last netlist against the RTL |
 | `make scan-check` | the scan shift simulation of the final netlist |
 | `make signoff` | every stage from a clean checkout, the whole sign-off and own checks of the A-step, then the B-step ECO, its sign-off and its checks |
