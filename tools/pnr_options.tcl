@@ -21,11 +21,9 @@ proc eco_routed_repair {setup_margin rules route_options} {
         -extract_args [list -ext_model_file $rules] -route_args $route_options
 }
 
-# The B-step's routed repair: slew, load and setup by sizing up and buffering, with no cell moved, no logic rebuilt
-# and the clock tree left as it is (no last gasp). Hold is only mended where this extraction sees it fail: with a
-# margin of 25 ps it padded 3,498 ends of a layout that met hold with 60 ps on sign-off's extraction.
-proc bstep_routed_repair {rules route_options} {
-    repair_routed_timing -setup_margin 0 -hold_margin 0 -rounds 6 -all_gains \
-        -repair_args {-sequence {size buffer} -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves -skip_last_gasp -skip_size_down -copy_registers off} \
-        -hold_args {-skip_size_down -hold_missed_only} -extract_args [list -ext_model_file $rules] -route_args $route_options
-}
+# The B-step makes no routed repair of this tool: on run R41's layout each of its rounds lost 0.53 to 0.81 ns of setup
+# and was undone. Its incremental global route found the edges of the channels between the macro rows over
+# capacity, all with free tracks, and sent the new nets round the macros (a net between buffers 360 um apart was
+# routed 2,250 um). The B-step's own rounds route their new nets as if that capacity had no limit: a replayed round
+# of repair then routed clean, and setup fell from +0.067 to +0.034 ns rather than to -1.099 ns (R41's A-step layout).
+set round_route_options [list -infinite_cap]
