@@ -154,8 +154,18 @@ proc clock_name_of {pin} { lmap clock [get_property $pin clocks] { get_property 
 # on the present extraction. Nothing is added or moved, so no legalization can take the cell from its wire: a delay
 # cell inserted in front of such a leaf was legalized 235 um (run R15) and 276 um (trial R24) from the buffer that it
 # drove, and came out at about twice its Liberty delay. The leaf's own strong driver still drives the pins, so their
-# slew stays as it was. Returns 1 when the buffer was changed.
+# slew stays as it was. Hold into the SRAMs keeps the guard, or what it had, at every corner: their view is typical
+# alone, so a delay on their clock can cost more hold at ss than at ff (trial R39: -0.612 ns at an export SRAM's
+# address pins). Returns 1 when the buffer was changed.
 proc latest_of {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }] }
+proc hold_at_corners {cells} {
+    set worst ""
+    foreach corner $::corners {
+        set hold [capture_hold $cells $corner]
+        if {$hold ne "" && ($worst eq "" || $hold < $worst)} { set worst $hold }
+    }
+    return $worst
+}
 proc retime_sram_leaf {driver_inst clock_input early target} {
     set feed_net [[$driver_inst findITerm $clock_input] getNet]
     if {$feed_net eq "NULL"} { return 0 }
@@ -165,10 +175,10 @@ proc retime_sram_leaf {driver_inst clock_input early target} {
         if {[$iterm isOutputSignal]} { set feed [$iterm getInst] } else { incr loads }
     }
     if {$feed eq "" || $loads != 1 || [$feed_net getBTerms] ne ""} { return 0 }
+    set pins [lmap iterm $early { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     set original [[$feed getMaster] getName]
     if {![string match $::clock_leaf_feed_masters $original]} { return 0 }
     set width [[$feed getMaster] getWidth]
-    set pins [lmap iterm $early { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     set before [latest_of $pins]
     set best $original
     set best_gap [expr {abs($target - $before)}]
@@ -176,15 +186,14 @@ proc retime_sram_leaf {driver_inst clock_input early target} {
     set input_net [[$feed findITerm A] getNet]
     set held [$feed isDoNotTouch]
     $feed setDoNotTouch 0
-    # Hold into the SRAMs at the fast corner keeps the guard, or what it had
-    set macros [lsort -unique [lmap iterm $early { [$iterm getInst] getName }]]
-    set hold_before [capture_hold $macros fast]
+    set sinks [lsort -unique [lmap iterm $early { [$iterm getInst] getName }]]
+    set hold_before [hold_at_corners $sinks]
     set hold_floor [expr {$hold_before eq "" ? $::clock_pad_hold_guard : min($hold_before, $::clock_pad_hold_guard)}]
     foreach candidate $::clock_leaf_feed_cells {
         if {[[[ord::get_db] findMaster $candidate] getWidth] > $width} continue
         replace_cell [$feed getName] $candidate
         set arrival [latest_of $pins]
-        if {![at_least [capture_hold $macros fast] $hold_floor]} continue
+        if {![at_least [hold_at_corners $sinks] $hold_floor]} continue
         if {abs($target - $arrival) < $best_gap} {
             set best $candidate
             set best_gap [expr {abs($target - $arrival)}]
@@ -197,9 +206,9 @@ proc retime_sram_leaf {driver_inst clock_input early target} {
     foreach net [list $input_net $feed_net] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts [format "eco: SRAM leaf %s, %d pins from %.3f to %.3f ns (mean %.3f ns): its feed %s from %s to %s in place, hold at fast %s to %.3f ns" \
+    puts [format "eco: SRAM leaf %s, %d pins from %.3f to %.3f ns (mean %.3f ns): its feed %s from %s to %s in place, hold %s to %.3f ns" \
         [[[$driver_inst findITerm $clock_input] getNet] getName] [llength $pins] $before $best_arrival $target [$feed getName] $original $best \
-        [if {$hold_before eq ""} { list none } else { format %.3f $hold_before }] [capture_hold $macros fast]]
+        [if {$hold_before eq ""} { list none } else { format %.3f $hold_before }] [hold_at_corners $sinks]]
     return 1
 }
 
@@ -300,11 +309,107 @@ proc pad_early_leaves {} {
     return $padded
 }
 
+# Room made beside a driver for a delay cell: the half-width of the box of cells that may move, and how far each may
+# go, as far as the delay cell itself may lie from its driver (trial R42: a tie cell beside the cell of run R41 went
+# 29.9 um)
+set clock_pad_room 40
+set clock_pad_room_move 40
 # Feeds of SRAM leaves that may become delay cells, and the cells that they may become
 set clock_leaf_feed_masters sky130_fd_sc_hd__clkbuf_*
 set clock_leaf_feed_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+}
+
+# A delay cell that legalization took further than the reach from the driver that it feeds is given room beside
+# that driver before it is taken out: it goes back to the driver's place, and the cells around it that are no
+# register, drive no clock and are not held may move to make room, by at most a limit each. Run R41: the cell in
+# front of the leaf of table copy A's macros 1 and 3 found no free place nearer than 440.6 um in the full rows
+# between the macro rows and was taken out, and those SRAMs set the skew at ss, 0.705 ns. A cell still too far, or
+# one that needs a neighbour moved further than the limit, leaves everything as it was and is taken out after.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] && [sta::is_clock $pin]} { return 1 }
+    }
+    return 0
+}
+proc make_room_for_far_pads {record pattern reach} {
+    set kept 0
+    set around [to_dbu $::clock_pad_room]
+    foreach pad [[block] getInsts] {
+        set name [$pad getName]
+        if {[dict exists $record $name] || ![string match $pattern $name]} continue
+        set load ""
+        foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+            if {[$iterm getInst] ne $pad} { set load [$iterm getInst] }
+        }
+        if {$load eq ""} continue
+        lassign [$pad getLocation] pad_x pad_y
+        lassign [$load getLocation] x y
+        if {abs($pad_x - $x) + abs($pad_y - $y) <= [to_dbu $reach]} continue
+        set status [dict create]
+        set placed_at [dict create]
+        foreach inst [[block] getInsts] {
+            dict set status [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+        set free {}
+        foreach inst [[block] getInsts] {
+            set master [$inst getMaster]
+            if {$inst eq $pad || $inst eq $load || [$master getType] ne "CORE" || [$master isSequential] ||
+                [$inst isDoNotTouch] || [dict get $status [$inst getName]] ni {PLACED}} continue
+            lassign [$inst getLocation] other_x other_y
+            if {abs($other_x - $x) > $around || abs($other_y - $y) > $around || [drives_clock $inst]} continue
+            dict set placed_at [$inst getName] [list $other_x $other_y [$inst getOrient]]
+            $inst setPlacementStatus PLACED
+            lappend free $inst
+        }
+        set pad_place [list $pad_x $pad_y [$pad getOrient]]
+        $pad setPlacementStatus PLACED
+        $pad setLocation $x $y
+        detailed_placement
+        lassign [$pad getLocation] new_x new_y
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        set farthest 0
+        foreach inst $free {
+            lassign [dict get $placed_at [$inst getName]] old_x old_y
+            lassign [$inst getLocation] now_x now_y
+            set farthest [expr {max($farthest, abs($now_x - $old_x) + abs($now_y - $old_y))}]
+        }
+        if {$distance > [to_dbu $reach] || $farthest > [to_dbu $::clock_pad_room_move]} {
+            foreach inst $free {
+                lassign [dict get $placed_at [$inst getName]] old_x old_y orient
+                $inst setOrient $orient
+                $inst setLocation $old_x $old_y
+            }
+            lassign $pad_place old_x old_y orient
+            $pad setOrient $orient
+            $pad setLocation $old_x $old_y
+            puts [format "clock: no room for %s beside the driver that it feeds (%.1f um away, a neighbour moved %.1f um)" $name [to_um $distance] [to_um $farthest]]
+        } else {
+            set moved 0
+            foreach inst $free {
+                lassign [dict get $placed_at [$inst getName]] old_x old_y
+                if {[list $old_x $old_y] eq [lrange [$inst getLocation] 0 1]} continue
+                incr moved
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                }
+            }
+            puts [format "clock: %s placed %.1f um from the driver that it feeds, %d neighbours moved, farthest %.1f um" $name [to_um $distance] $moved [to_um $farthest]]
+            incr kept
+        }
+        foreach inst [[block] getInsts] {
+            set inst_name [$inst getName]
+            $inst setPlacementStatus [expr {[dict exists $status $inst_name] ? [dict get $status $inst_name] : "PLACED"}]
+        }
+        # A kept cell stays where it is, so that no later legalization pushes it out of the full rows again
+        if {$distance <= [to_dbu $reach] && $farthest <= [to_dbu $::clock_pad_room_move]} { $pad setPlacementStatus FIRM }
+    }
+    return $kept
 }
 
 # Fillers come out so that new and resized cells find room.
@@ -321,6 +426,7 @@ puts "eco: $later clock leaves clocked later for inputs' ends"
 incr padded $later
 if {$padded} {
     legalize $record
+    puts "eco: [make_room_for_far_pads $record clock_*_pad* $clock_pad_reach] delay cells given room beside their drivers"
     incr padded -[take_back_far_pads $record clock_*_pad* $clock_pad_reach]
 }
 if {$padded} {
@@ -360,6 +466,7 @@ global_route -start_incremental
 puts "eco: [rejoin_gate_copies] clock-gate copy inputs joined to their original's after the routed repair"
 puts "eco: [delay_input_leaves $eco_skew_margin $clock_pad_hold_guard $eco_skew_paths $clock_input_delay_cells clock_skew_pad] clock leaves clocked later for inputs' ends"
 legalize $record
+puts "eco: [make_room_for_far_pads $record clock_*_pad* $clock_pad_reach] delay cells given room beside their drivers"
 puts "eco: [take_back_far_pads $record clock_*_pad* $clock_pad_reach] delay cells taken out again"
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 foreach mode {shift capture} {
