@@ -77,12 +77,14 @@ proc violating_nets {} {
 # Slack by mode over both corners, and limits over all scenes
 proc eco_status {label} {
     set status [dict create slew [llength [violating_pins max_slew]] capacitance [llength [violating_pins max_capacitance]] \
-        fanout [llength [violating_pins max_fanout]] hold [worst_slack -min]]
+        fanout [llength [violating_pins max_fanout]]]
     foreach mode $::modes {
         set scene [expr {$mode eq "func" ? "" : "${mode}_"}]
         dict set status setup_$mode [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -max -scene $scene$corner }]]
         dict set status hold_$mode [tcl::mathfunc::min {*}[lmap corner $::corners { worst_slack -min -scene $scene$corner }]]
     }
+    # Hold over every mode and corner: a query that names no scene reads the first one alone
+    dict set status hold [tcl::mathfunc::min {*}[lmap mode $::modes { dict get $status hold_$mode }]]
     dict set status line [format "%d slew, %d capacitance, %d fanout pins over; setup %s; hold %s" \
         [dict get $status slew] [dict get $status capacitance] [dict get $status fanout] \
         [join [lmap mode $::modes { format "%s %.3f" $mode [dict get $status setup_$mode] }] ", "] \
@@ -172,34 +174,13 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
-# The installed tool's routed repair, where tools/pnr_options.tcl gives one, goes first: it extracts, repairs slew,
-# load and hold, puts repeaters where the wires went round, routes and extracts again, and takes back a round that
-# loses. It extracts with the slow corner's rules alone, so the rounds below judge and mend on each corner's own.
+# No routed repair of the installed tool runs here (tools/pnr_options.tcl says why). Long nets and weak drivers are
+# mended first, then the rounds below repair on each corner's sign-off extraction and route their new nets the short
+# way. On run R06's layout their first round took setup from -0.53 to -3.2 ns and slew from 18 to 78 pins (buffers
+# legalized up to 460 um from their wires); they end where setup falls further than the tolerance below the A-step's.
 set route_violations 0
-if {[llength [info procs bstep_routed_repair]]} {
-    extract_corners
-    set a_step_status [eco_status "A-step"]
-    # Every cell of the A-step is locked, so that only the new ones are legalized; the count below judges the rest.
-    # It aims under the B-step's slew limit, since its own extraction reads slews a few percent below sign-off's.
-    foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
-    foreach mode $modes { set_mode $mode; set_max_transition $bstep_aimed_transition [current_design] }
-    set_mode func
-    bstep_routed_repair [dict get $extraction_rules_by_corner slow] \
-        [list -or_seed $route_seed -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-    foreach mode $modes { set_mode $mode; set_max_transition $bstep_max_transition [current_design] }
-    set_mode func
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        $inst setPlacementStatus [expr {[dict exists $original_status $name] ? [dict get $original_status $name] : "PLACED"}]
-    }
-    set routed_changes [changes_since $original]
-    puts "eco: the routed repair added [llength [dict get $routed_changes added]], resized [llength [dict get $routed_changes resized]] and moved [llength [dict get $routed_changes moved]] cells"
-    # The rounds below repaired on estimates of new wires, and on run R06's layout their first round took setup
-    # from -0.53 to -3.2 ns and slew from 18 to 78 pins (buffers legalized up to 460 um from their wires). After
-    # the routed repair they only judge.
-    set eco_rounds 0
-}
-# Nets that the routed repair leaves over the aimed slew, where no repeater can stand: long nets that run along the
+if {![info exists round_route_options]} { set round_route_options {} }
+# Nets over the aimed slew where no repeater can stand: long nets that run along the
 # hard-blocked strip south of the macro block on met1 (no row lies there, and the channels between the macros are
 # blocked too) are routed again on met2 and above, so that their long horizontal runs take met3, with about a sixth
 # of met1's resistance per um. A wider rule on met1 was tried and did not count: the extraction reads a net's wires
@@ -239,6 +220,7 @@ set grown_from [dict create]
 # extraction reads, so the passes go on while they find a new net, up to their limit.
 for {set pass 1} {$bstep_long_net_layers ne "" && $pass <= $bstep_long_net_passes} {incr pass} {
     extract_corners
+    if {$pass == 1} { set a_step_status [eco_status "A-step"] }
     set pass_nets {}
     set pass_upsized {}
     foreach mode $modes { set_mode $mode; set_max_transition $bstep_aimed_transition [current_design] }
@@ -419,7 +401,7 @@ for {set round 1} {1} {incr round} {
     }
     # No setup repair: on the trunk layout of run R06 it sized 506 cells down in its first round, for -0.94 to
     # -1.03 ns on estimates and -10.4 ns once routed. Setup is the A-step's; the rounds stop where it gets worse.
-    if {[worst_slack -min] < $eco_hold_guard} {
+    if {[dict get $status hold] < $eco_hold_guard} {
         repair_timing -hold -hold_margin $eco_hold_guard -hold_beyond $eco_hold_margin -skip_size_down {*}$hold_options
     }
 
@@ -486,7 +468,8 @@ for {set round 1} {1} {incr round} {
     }
     puts "eco round $round: [llength [dict get $round_changes added]] added, [llength [dict get $round_changes resized]] resized,\
         [llength [dict get $round_changes moved]] moved, [llength $touched] nets rerouted"
-    global_route -end_incremental
+    # The new nets go the short way: tools/pnr_options.tcl says how, and why.
+    global_route -end_incremental {*}$round_route_options
     # Nets that broke a limit after the last route go first, so that congestion does not send them round a macro again.
     set route_options {}
     set first_nets {}

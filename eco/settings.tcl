@@ -6,12 +6,13 @@ set eco_move_limit 10
 
 # Repair on extracted wires, in rounds until slew, load and hold are clean
 set eco_rounds 6
-# The B-step's slew limit (eco/bstep.sdc), and the one that the routed repair aims at: its own extraction read 13 pins
-# at 0.80 ns or under that sign-off read at up to 0.877 ns (trial on the layout of commit caecc4c).
+# The B-step's slew limit (eco/bstep.sdc), and the one that its mends of long nets and drivers aim at: an extraction of
+# the installed tool read 13 pins at 0.80 ns or under that sign-off read at up to 0.877 ns (trial on the layout of
+# commit caecc4c).
 set bstep_max_transition 0.8
 set bstep_aimed_transition 0.76
 
-# Nets that the routed repair leaves over the aimed slew: from this routed length they are routed again on these
+# Nets over the aimed slew: from this routed length they are routed again on these
 # layers, so that their horizontal runs take met3 rather than met1; shorter ones get a stronger driver.
 set bstep_long_net_layers met2-met4
 set bstep_long_net_length 600
