@@ -17,8 +17,11 @@ in it, on the plan, the change and the layouts of runs R24 to R26; that entry
 was taken back for release 1.1. A sixth set (L1 to L10) was worked through
 the entry of release 1.2, the same feed with each of R26's failures mended
 (trials R35 to R37 and the change up to them), by another reviewer who had
-no part in it, each with a failing case taken from the trial layouts. Where a
-case found no fault, the row gives the reason and the evidence, with severity
+no part in it, each with a failing case taken from the trial layouts. A
+seventh set (M1 to M13) was worked through the change that release 1.2's run
+R44 carries (room for far clock delay cells, the B-step's own rounds) by a
+reviewer who had no part in it, on the change and the logs of trials R42 and
+R43 and of the replayed B-step rounds. Where a case found no fault, the row gives the reason and the evidence, with severity
 "none". Each row gives the failing case, its severity, the fix (or why
 there is none) and the test or run that shows it closed. Test names are the
 bench's runs (``tb/``), and runs are recorded in ``runs/``.
@@ -376,3 +379,100 @@ bench's runs (``tb/``), and runs are recorded in ``runs/``.
      - The ECO joins copies again after its routed repair, and a missing
        original stops the stage.
      - Trial R40 (0 joined in the ECO, 0 copies unlike their original).
+   * - M1
+     - The room made beside a far delay cell let every cell within 40 um
+       move unless its master was a clock cell by name. Buffers of the gated
+       trees are ``buf_16`` and the like, so a leaf driver, the delay
+       cell's own driver included, could move after the leaves were
+       balanced.
+     - high
+     - Cells that drive a clock (by the timer) and the driver itself are
+       held, as are registers and held cells.
+     - Run R44 (own clock check).
+   * - M2
+     - Trial R42's own clock check ran without sign-off's parasitics and
+       read 1.476 ns of skew, which nobody had explained.
+     - medium
+     - That reading used the viewer's own extraction, which reads about a
+       quarter of the clock nets' capacitance. On the sign-off's parasitics
+       of R42 (``--only slack,electrical``) the check passed at every
+       corner, 0.555 ns at ss.
+     - Trial R42, run R44.
+   * - M3
+     - A retiming of a feed that drives several leaves never applied to the
+       case that it was written for: that feed's second load is a tree
+       buffer.
+     - low
+     - Withdrawn; the retiming takes feeds with one load, as before.
+     - Run R44.
+   * - M4
+     - A later leaf's delay is sized from arrivals read before other leaves
+       were retimed, and a retimed feed may land above the mean.
+     - low
+     - None yet: every retimed feed has one load, so no other leaf moves
+       with it, and the own clock check judges the latest sink.
+     - Run R44 (own clock check).
+   * - M5
+     - Delay cells in front of SRAM leaves keep hold at ff alone, while an
+       SRAM's hold is worst at ss (trial R39).
+     - medium
+     - Open. The feed retiming checks every corner; the pads do not, to keep
+       the pad choices that trial R42 verified. Sign-off's hold check covers
+       every corner.
+     - Run R44 (sign-off hold at every corner).
+   * - M6
+     - A delay cell given room could be pushed out again by a later
+       legalization in the ECO.
+     - medium
+     - A kept cell is held in place (FIRM) from then on.
+     - Run R44.
+   * - M7
+     - The B-step's own rounds have not run as written: trial R43 needed
+       none, and the replay used another repair.
+     - medium
+     - Open. Their routing without a capacity limit is proved on the replay
+       only.
+     - Run R44 (B-step log).
+   * - M8
+     - A B-step round that loses setup is kept, not undone, and pins left
+       over raise no error in the step itself.
+     - medium
+     - Open. The rounds stop when setup falls below the tolerance or pins
+       grow, and ``nru_b``'s sign-off judges what is left.
+     - Run R44 (``nru_b`` sign-off).
+   * - M9
+     - The B-step's hold figure came from a query that names no scene,
+       which reads the first scene alone (slow, func), so a miss at ff
+       could stop the rounds unrepaired.
+     - high
+     - The hold figure is the worst over every mode and corner.
+     - Run R44.
+   * - M10
+     - The router's violation count keeps only the last route's figure.
+     - low
+     - None: each count is taken after a route of the whole design's
+       remaining faults, and sign-off's DRC runs on the final GDS.
+     - Run R44 (sign-off DRC).
+   * - M11
+     - ``round_route_options`` had no plain default, so the B-step failed
+       without the tool options file.
+     - low
+     - An empty default in ``eco/bstep.tcl``.
+     - Run R44.
+   * - M12
+     - Texts overstated the replays: the zero-adjustment replay was stopped
+       at its global route, and setup fell from +0.067 to +0.034 ns rather
+       than staying.
+     - low
+     - The tools notes and the run record say what each replay showed.
+     - ``runs/r42_r44_corner_release.rst``.
+   * - M13
+     - The B-step's figures before the ECO are taken in the first long-net
+       pass, so they would come late if no long-net layers were set. The
+       last sizing mends sized an inverter down (``inv_8`` to ``inv_6``),
+       though the B-step's settings keep the A-step's inverters at their
+       size.
+     - low
+     - Open. The long-net layers are always set; the sizing mends choose
+       from the cell's own family without that exclusion.
+     - Trial R43.

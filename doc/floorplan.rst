@@ -150,10 +150,10 @@ Against the pin at the hub, where a ``clkbuf_16`` beside it drove the roots
 (0.085 and 0.317 ns at ss in run R34), the feed adds 0.444 ns to the
 insertion delay at ss and 0.182 ns at ff. Buffers in place of the two
 inverters give the port's driver 12 fF in place of 44 but cost 0.17 ns more (run R29), and the
-insertion delay has the room: R41 reads 4.111 ns at ss against the 4.5 ns
-limit. The skew does not quite: 0.705 ns at ss against 0.7 in R41, from an
-SRAM leaf that the ECO left early (3.406 ns) to an export address register
-whose leaf the clock stage made later (4.111 ns), which is open.
+insertion delay has the room: run R44 reads 4.108 ns at ss against the
+4.5 ns limit, and a skew over every sink of 0.546 ns against 0.7. In run R41
+the skew was 0.705 ns, because an SRAM leaf was left early (3.406 ns); the
+ECO now makes room for its delay cell (Leaf padding and SRAM leaves, below).
 
 The feed is shared by every sink, so register-to-register paths get its
 variation back as reconvergence credit, but port paths do not: their launch is
@@ -165,18 +165,19 @@ and run R34), so every
 the ring's ports are on ``ring_clk`` and pay nothing. Each port group's worst
 setup slack at ss on the sign-off's parasitics (``make port-groups``):
 
-==================  ==========  ==========  ==========  ==========
-port group          R34 in      R41 in      R34 out     R41 out
-==================  ==========  ==========  ==========  ==========
-name lanes, west    +0.217      +0.539      +2.251      +2.081
-results, east       +0.148      +0.425      +1.669      +0.601
-export, north       +0.006      +0.069      +1.326      +1.047
-ring, south         +19.283     +19.450     +21.814     +21.898
-==================  ==========  ==========  ==========  ==========
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+port group          R34 in      R41 in      R44 in      R34 out     R41 out     R44 out
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+name lanes, west    +0.217      +0.539      +0.529      +2.251      +2.081      +2.079
+results, east       +0.148      +0.425      +0.419      +1.669      +0.601      +0.673
+export, north       +0.006      +0.069      +0.087      +1.326      +1.047      +1.048
+ring, south         +19.283     +19.450     +19.450     +21.814     +21.898     +21.898
+==================  ==========  ==========  ==========  ==========  ==========  ==========
 
 (ns, worst setup slack at ss from the group's inputs and to its outputs.) The
 inputs gained from the later leaves; the outputs, whose launch is a register
-and whose capture is the reference, paid the feed.
+and whose capture is the reference, paid the feed. R44 is the release run of
+the corner entry.
 
 The export queue's words take ``export_ready`` into a ``sedfxtp`` data pin
 with 0.885 ns of setup at ss, through the queue's shift logic, and are clocked
@@ -202,7 +203,7 @@ In run R26 the repair after the tree moved registers along late paths, up to
 to 257 ps of slew at tt against 150. That repair now moves no cell; the trees
 are built after the last large move, and later repairs move registers only a
 little (under 72 um in trial R40). The own clock check reads the register
-clock-pin slew at tt (123 ps in R41, against 257 in R26).
+clock-pin slew at tt (123 ps in R41 and R44, against 257 in R26).
 
 Inverters and their spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +285,8 @@ So the ECO now makes an early leaf of SRAM clock pins later in place: where
 the buffer that feeds the leaf's driver drives nothing else, that buffer
 becomes the delay cell, no wider than itself, that brings the pins nearest
 the mean arrival on the present extraction (``retime_sram_leaf`` in
-``flow/eco.tcl``). Nothing is added or moved, so nothing is legalized away
+``flow/eco.tcl``), with the hold into the SRAMs kept at every corner, since
+their view is typical only. Nothing is added or moved, so nothing is legalized away
 from its wire, and the leaf's own driver still drives the pins, whose slew
 stays as it was. In trial R30 the export SRAMs' pins came from 3.009 to
 3.822 ns against a mean of 3.646 ns, and the skew over every sink was 0.495
@@ -309,8 +311,16 @@ path into its registers, so each is the largest cell, within that share,
 that keeps 0.03 ns of hold at ff on them (or what they had): in trial R35,
 without that bound, the padding left hold at -0.263 ns and its repair 193
 slew faults. A pad that legalization puts more than 40 um from the driver
-that it feeds comes out again, since on such a wire it gives about twice its
-delay (a cell went 381.7 um in trial R37).
+that it feeds would give about twice its delay on that wire (a cell went
+381.7 um in trial R37). It is moved back beside the driver, and the cells
+within 40 um of it that are no register, drive no clock and are not held
+may move up to 40 um to make room; the cell is then held in place. If it
+still lies further than 40 um, or a neighbour would go further, it comes
+out again. In run R41 such a cell, in front of the leaf of table copy A's
+macros 1 and 3, found no site nearer than 440.6 um in the full rows between
+the macro rows and came out, which left those SRAMs at 3.406 ns and the skew
+at 0.705 ns. With room made (trial R42) it stood 4.1 um from its driver, a
+tie cell moved 29.9 um, and the skew at ss was 0.555 ns.
 
 Insertion delay must stay within 4.5 ns and skew within 0.7 ns over every
 sink, SRAM pins included, which ``scripts/check_clock.tcl`` measures at each
