@@ -15,9 +15,9 @@ edge. Inside, a feed of 1,041 um brings ``clk`` up the west edge to a hub
 beside the lane region that holds four in five of its sinks, and from there
 a trunk of inverter chains runs to taps over the lane region and the macro
 block, with the block's own tree below them (:doc:`floorplan`, Clocks). The
-feed is part of the block's insertion delay below. This entry is the layout
-of commit cca5b6c and later; release 1.1 (commit 154ae0e) has ``clk`` at the
-middle of the west edge, 1,056 um up, and the chip must bring the clock to it
+feed is part of the block's insertion delay below. This entry is commit
+789fe8b and later; release 1.1 (commit 154ae0e) has ``clk`` at the middle
+of the west edge, 1,056 um up, and the chip must bring the clock to it
 there. ``ring_clk`` (25 MHz) is
 asynchronous to ``clk`` and drives only the ring node and the synchronisers on
 the ring side. The two clocks need no phase relation.
@@ -96,10 +96,12 @@ Hand-off views
 
 Both steps are handed over as the same set of views, which ``make views``
 builds from each step's routed database into ``build/flow/handoff/a-step``
-and ``build/flow/handoff/b-step``. None of them is committed. For release 1.1
-they were built from a build of commit 154ae0e whose final DEFs of both steps
-equal those of its release run R34 (:doc:`../runs/r34_release_1_1`). No views
-were built for the corner layout of commit cca5b6c, whose B-step is not made.
+and ``build/flow/handoff/b-step``. None of them is committed. For commit 789fe8b
+they were built by ``make views-a`` and ``make views-b`` on the build of its
+release run R44, once each step's layout was final
+(:doc:`../runs/r42_r44_corner_release`). For release 1.1 they were built from
+a build of commit 154ae0e whose final DEFs of both steps equal those of its
+release run R34 (:doc:`../runs/r34_release_1_1`).
 
 ============================  ===============================================================
 view                          content
@@ -144,16 +146,18 @@ The chip must provide the following.
   ==============  ================  ================  ================
 
   These are the mean arrivals at the port registers, without derates, on the
-  sign-off's parasitics of the A-step of commit cca5b6c (run R41: 3.826,
+  sign-off's parasitics of the A-step of commit 789fe8b (run R44: 3.826,
   2.138 and 1.446 ns for ``clk``; 0.861, 0.498 and 0.349 ns for
-  ``ring_clk``). The feed from the corner adds 0.44 ns at ss to release 1.1's
+  ``ring_clk``, the same as R41's). The feed from the corner adds 0.44 ns at ss to release 1.1's
   figures (3.48, 1.93 and 1.30 ns, runs R31 and R34), which hold for that
   release. The latest sink of ``clk`` at ss, a register, comes at 4.11 ns.
-  The B-step of this layout is not made, so its latencies are not measured.
+  The B-step's ECO left the clock tree as it was, and its sign-off in run
+  R44 read the same means (3.826, 2.138 and 1.446 ns for ``clk``).
 
 - Pin map. Signal pins sit on the edges as below (span along the edge from
   the die's lower left corner, from ``scripts/pin_map.py`` on the A-step's
-  final DEF of run R41; the LEF is the reference).
+  final DEF of run R44, which has the same pins as R41's; the LEF is the
+  reference).
 
   =====  =====  ==============================================  ========  ====================
   edge   layer  pins                                            count     span (um)

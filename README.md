@@ -13,12 +13,12 @@ ECO (see [doc/integration.rst](doc/integration.rst)).
 
 ![layout](doc/layout.png)
 
-The routed A-step layout of commit cca5b6c (run R41), with `clk` at the
+The routed A-step layout of commit 789fe8b (run R44), with `clk` at the
 southwest corner: the lane region to the west, the twelve SRAMs to the east,
 each labelled by its role (drawn by `make pictures` with `flow/image.tcl` from
-the final DEF, without supply wires; drawn on trial R40's build, whose final
-DEF equals R41's byte for byte). [doc/clock_tree.png](doc/clock_tree.png)
-draws the clock wires alone, the feed from the corner and the trunk included.
+R44's final DEF, without supply wires).
+[doc/clock_tree.png](doc/clock_tree.png) draws the clock wires alone, the
+feed from the corner and the trunk included.
 
 ## Status
 
@@ -26,37 +26,38 @@ draws the clock wires alone, the feed from the corner and the trunk included.
 `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean clone of it
 ([runs/r34_release_1_1.rst](runs/r34_release_1_1.rst)): SIGNOFF PASS nru
 (30) and SIGNOFF PASS nru_b (31), every own check passing, with `clk` at the
-middle of the west edge. Its figures are in that record and in the B-step
-table below.
+middle of the west edge.
 
-**The layout of this commit has `clk` at the southwest corner; release 1.2
-is not made.** Run R41 was the same clean release run of commit cca5b6c
-([runs/r35_r41_corner_entry.rst](runs/r35_r41_corner_entry.rst)); the
-commits after it change documents and `signoff/pending` only.
+**Commit 789fe8b has `clk` at the southwest corner and misses release 1.2 by
+one record item.** Run R44 was the same clean release run of it
+([runs/r42_r44_corner_release.rst](runs/r42_r44_corner_release.rst)), and
+`make views` was built on the same build.
 
-- A-step: **SIGNOFF PASS nru** (30 passed, `--release`, record included): setup +0.069 ns at ss, hold +0.052 ns at ff, port-register skew 0.285 ns, clock-pin slew 123 ps at tt.
-- Own checks of the A-step: layout check (the corner on the final layout), hold-buffer share 0.88%, equivalence (proved, clock-gate copies paired), flow gate and scan shift pass; the clock check passes at tt and ff but **fails at ss on skew, 0.705 ns against 0.70**.
-- B-step: **not made**. On this layout its routed repair undoes every round (setup -0.53 to -0.81 ns after routing, cause not found), and 11 pins over 0.8 ns and one over its load limit are left (trial R40, repeated by R41, which was stopped before the B-step's sign-off).
+- A-step: **SIGNOFF PASS nru** (30 passed, `--release`): setup +0.087 ns at ss, hold +0.051 ns at ff, port-register skew 0.282 ns, clock-pin slew 123 ps at tt.
+- Own checks of the A-step all pass: the clock check reads 4.108 ns of latency and 0.546 ns of skew at ss (R41: 0.705 ns), the layout check finds `clk` 17.3 um from the corner, equivalence is proved, hold buffers are 0.88%.
+- B-step: the ECO left no pin over 0.8 ns (51 before) with 3 cells added, 3 resized and 2 moved by at most 1.38 um. Every check of **nru_b** passed but one: SIGNOFF FAIL on `record`, because `eco_cells_changed` fell from the recorded 75 (release 1.1's B-step) to 6. Setup is +0.086 ns and hold +0.030 ns with 60 ps of uncertainty. The B-step's own checks (step comparison and its bad input, equivalence to the A-step, hold-buffer share) pass.
 
-Open, listed in [signoff/pending](signoff/pending) under clock/entry: the
-skew at ss (an SRAM leaf that the ECO left early at 3.406 ns, an export
-address register whose leaf the clock stage made later, at 4.111 ns) and the
-B-step on the corner layout. The causes of run R26's failures are closed on
-this layout: register moves after the tree (clock-pin slew 123 ps), the port
-paths (setup +0.069 ns, each port group in
-[doc/floorplan.rst](doc/floorplan.rst), Clocks), hold after the ECO's
-padding (+0.052 ns), and the equivalence of the clock-gate copies.
+The new count is written to `runs/signoff.csv` with `--record` on R44's
+B-step in the commit after this run. A release run of that commit is still
+to be made; until then the corner entry stays listed in
+[signoff/pending](signoff/pending). Run R26's four failures at the corner
+are closed at their causes (runs R35 to R44): registers stay beside their
+leaves (clock-pin slew 123 ps), the port paths have later leaves and budgets
+read on the wires (each port group in [doc/floorplan.rst](doc/floorplan.rst),
+Clocks), delay cells keep the hold of what they capture and find room beside
+their drivers, and the clock-gate copies are paired by the equivalence
+check.
 
-| target | limit | this layout (R41) | release 1.1 (R34) | state here |
+| target | limit | 789fe8b (R44) | release 1.1 (R34) | state here |
 |---|---|---|---|---|
-| setup, func, ss_100C_1v60 | >= 0 | +0.069 ns | +0.006 ns | met |
-| hold, every mode and corner, 40 ps | >= 0 | +0.052 ns (ff) | +0.051 ns | met |
+| setup, func, ss_100C_1v60 | >= 0 | +0.087 ns | +0.006 ns | met |
+| hold, every mode and corner, 40 ps | >= 0 | +0.051 ns (ff) | +0.051 ns | met |
 | throughput, workload | >= 98% | 99.98% | 99.98% | met |
 | hit latency | <= 12 cycles | 12 | 12 | met |
-| clock insertion delay, SRAM pins included | <= 4.5 ns | 4.111 ns ss, 1.609 ns ff (own check) | 3.742, 1.413 ns | met |
-| clock skew, SRAM pins included | <= 0.7 ns | **0.705 ns ss**, 0.296 ns ff (own check) | 0.495, 0.201 ns | open |
+| clock insertion delay, SRAM pins included | <= 4.5 ns | 4.108 ns ss, 1.607 ns ff (own check) | 3.742, 1.413 ns | met |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.546 ns ss, 0.257 ns ff (own check) | 0.495, 0.201 ns | met |
 | clock entry | southwest corner | 17.3 um from the corner | middle of the west edge | met |
-| port registers near the mean clock arrival | <= 0.5 ns | 0.285 ns | 0.240 ns | met |
+| port registers near the mean clock arrival | <= 0.5 ns | 0.282 ns | 0.240 ns | met |
 | clock-pin slew at tt | <= 150 ps | 123 ps | 119 ps | met |
 | max transition, capacitance, antenna | none over | none | none | met |
 | utilization at RTL freeze | 55% | about 54% (R02) | same | met |
@@ -67,7 +68,7 @@ padding (+0.052 ns), and the equivalence of the clock-gate copies.
 | scan chains | <= 1,000 flops | 32 chains, longest 857, all flushed | same | met |
 | DRC, LVS, router | clean | pass, pass, 0 | pass, pass, 0 | met |
 | equivalence, routed netlist to RTL | proved | sign-off pass; own check proved | same | met |
-| B-step | signed off | not made | SIGNOFF PASS | open |
+| B-step | signed off | SIGNOFF FAIL on `record` alone (`eco_cells_changed` 6, recorded 75) | SIGNOFF PASS | open |
 
 Utilization is standard-cell area over the area open to cells. The 55% of
 the requirements is the figure at RTL freeze; the registered SRAM pins, a
@@ -82,6 +83,10 @@ hold-buffer share, the scan shift simulation, the four-state X check, the
 flow gate, equivalence, and for the B-step the step comparison; each has a
 bad-input target that must fail. Mutant 15 (a binding-stack entry clocked on
 the other edge) survives, since no zero-delay run can see the half cycle.
+Weak points that the last review left open (delay cells in front of SRAM
+leaves checked for hold at ff alone, B-step rounds that keep a round that
+loses) are rows M5, M7, M8 and M13 of
+[doc/design_review.rst](doc/design_review.rst).
 
 ## B-step
 
@@ -92,29 +97,33 @@ may only resize, add buffers and delay cells, and move cells by at most 10
 um, with at most 3,000 instances changed; `scripts/compare_steps.py` counts
 the changes against the A-step's DEF and refuses any change to a macro, pin,
 flop, clock-tree cell or special net. Its sign-off configuration is
-`signoff/nru_b.toml` with its own limits file. The figures below are those
-of release 1.1 (run R34); on this commit's corner layout the B-step is not
-made (see Status). Beyond release 1.0's script, a driver that has no
-room to grow gets its old drive back, and last mends by sizing alone, timed
-on the sign-off's extraction, size down the loads of a net still over the
-aimed slew and grow buffers that the ECO added on a path under a 30 ps setup
-guard (`eco/closing.tcl`, run R33 in [runs/bstep_eco.rst](runs/bstep_eco.rst)).
+`signoff/nru_b.toml` with its own limits file. It first routes long nets
+over the aimed slew again on met2 to met4 and grows weak drivers where the
+neighbours have room, then sizes down the loads of a net still over the
+aimed slew (`eco/closing.tcl`), and then runs rounds of repair on the
+sign-off's extraction, whose new nets are routed the short way. The router's
+own routed repair is no longer used: on the corner layout its rounds sent
+new nets round the macros and lost up to 1.1 ns of setup (run record
+[runs/r42_r44_corner_release.rst](runs/r42_r44_corner_release.rst),
+[tools/README.rst](tools/README.rst)).
 
-| target (B-step) | limit | measured | run | state |
+| target (B-step) | limit | 789fe8b (R44) | release 1.1 (R34) | state |
 |---|---|---|---|---|
-| instances changed | <= 3,000 | 75 added, 1 resized, 0 moved (sign-off's `eco_cells_changed`: 75) | R34 | met |
-| largest move | <= 10 um | 0 um | R34 | met |
-| setup, every mode and corner | >= 0 | +0.007 ns | R34 | met |
-| hold with 60 ps, ss and ff | >= 0 | +0.031 ns | R34 | met |
-| max transition, every net | <= 0.8 ns | 0 pins over | R34 | met |
-| hold buffers, both steps | < 2% | 0.69% | R34 | met |
-| equivalence to the A-step netlist | proved | pass | R34 | met |
+| instances changed | <= 3,000 | 3 added, 3 resized, 2 moved (sign-off's `eco_cells_changed`: 6) | 75 added, 1 resized (75) | met |
+| largest move | <= 10 um | 1.38 um | 0 um | met |
+| setup, every mode and corner | >= 0 | +0.086 ns | +0.007 ns | met |
+| hold with 60 ps, ss and ff | >= 0 | +0.030 ns | +0.031 ns | met |
+| max transition, every net | <= 0.8 ns | 0 pins over | 0 pins over | met |
+| hold buffers, both steps | < 2% | 0.88% | 0.69% | met |
+| equivalence to the A-step netlist | proved | pass | pass | met |
+| sign-off's record of `eco_cells_changed` | within 1.5 of the record | 6 against 75 | 75 | open |
 
-The step comparison counts every instance that the ECO adds, the antenna
-diode included, so it reads 75 added and 1 resized (76); the sign-off's goal
-`eco_cells_changed` leaves the diode out and reads 74 added and 1 resized (75). Records:
-[runs/r34_release_1_1.rst](runs/r34_release_1_1.rst), [runs/bstep_eco.rst](runs/bstep_eco.rst),
-[runs/r15_final_signoff.rst](runs/r15_final_signoff.rst) and the runs table
+The step comparison counts every instance that the ECO adds, the two antenna
+diodes included (8); the sign-off's `eco_cells_changed` leaves them out (6).
+
+Records: [runs/r42_r44_corner_release.rst](runs/r42_r44_corner_release.rst),
+[runs/r34_release_1_1.rst](runs/r34_release_1_1.rst),
+[runs/bstep_eco.rst](runs/bstep_eco.rst) and the runs table
 [runs/runs.rst](runs/runs.rst), which also lists the releases.
 
 ## Documents
@@ -142,7 +151,7 @@ signed off.
 | `signoff run signoff/nru.toml --only lock,design,bench` | the testbench's nine runs under the sign-off |
 | `make -f tools/sim.mk sim` / `sim-xcheck` | the same runs in Verilator, and in four states as the X check |
 | `make all THREADS=8` | synthesis, layout through detailed placement, reports, layout check |
-| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about 37 minutes in R41) |
+| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about 37 minutes in R44) |
 | `make bstep-gds THREADS=8` | the B-step ECO on the routed A-step and its GDS |
 | `make views THREADS=8` | the hand-off views of both steps |
 | `make pictures THREADS=8` | the two committed pictures in doc/ |
