@@ -25,7 +25,7 @@ nru_b,bench_workload_start_ns,7482
 nru_b,cell_area_um2,1.41525e+06
 nru_b,core_area_um2,6.60813e+06
 nru_b,die_area_um2,6.72266e+06
-nru_b,eco_cells_changed,75
+nru_b,eco_cells_changed,6
 nru_b,excepted_endpoints,2596
 nru_b,exceptions,12
 nru_b,hold_slack_ns,0.030036
