@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second set of cases came from a later reading of the plan and the
+second set of cases (D1 to D4) came from a later reading of the plan and the
 requirements. A third set (P1 to P9) was worked through the change after RTL
 freeze that drives every SRAM pin from a register of its own, adds a fetch
 cycle to S4 and keeps pending inserts for three advances. A fourth set (C1
@@ -21,10 +21,11 @@ no part in it, each with a failing case taken from the trial layouts. A
 seventh set (M1 to M13) was worked through the change that release 1.2's run
 R44 carries (room for far clock delay cells, the B-step's own rounds) by a
 reviewer who had no part in it, on the change and the logs of trials R42 and
-R43 and of the replayed B-step rounds. Where a case found no fault, the row gives the reason and the evidence, with severity
-"none". Each row gives the failing case, its severity, the fix (or why
-there is none) and the test or run that shows it closed. Test names are the
-bench's runs (``tb/``), and runs are recorded in ``runs/``.
+R43 and of the replayed B-step rounds. Where a case found no fault, the row
+gives the reason and the evidence, with severity "none". Each row gives the
+failing case, its severity, the fix (or why there is none) and the test or run
+that shows it closed. Test names are the bench's runs (``tb/``), and runs are
+recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +128,160 @@ bench's runs (``tb/``), and runs are recorded in ``runs/``.
      - None in the limits; an own script measures both over every sink,
        SRAM pins included, at every corner.
      - Clock script at the first clock tree.
+   * - D1
+     - ``<a xmlns="urn:x"><b xmlns=""/></a>``: the empty URI was interned
+       and pushed as a binding, so ``b`` came out in a namespace named by the
+       empty string.
+     - medium
+     - A zero-length URI pushes a "none" binding, which resolves an
+       unprefixed element exactly as no declaration does.
+     - Directed case in the bench; the model follows the specification.
+   * - D2
+     - Port budgets assumed that the port registers are clocked when
+       ``clk`` reaches the pin, which leaves 0.78 ns for an output after
+       4.5 ns of insertion delay and needs hold buffers on 1,072 inputs.
+     - high
+     - Port delays count from the mean clock arrival at the registers
+       (``at_mean_arrival``), and the latency at each corner is given to
+       the chip as an integration requirement.
+     - ``sdc`` and ``slack`` in sign-off; :doc:`integration`, Port timing.
+   * - D3
+     - A clear arriving in the middle of a multi-beat URI, or between a
+       declaration's prefix and its URI, hung the drain or split the string
+       across the clear.
+     - high
+     - During a clear a lane with an open URI or declaration stays open
+       until that string's last beat, and only then closes.
+     - Directed clear cases in the middle of a URI and of a declaration.
+   * - D4
+     - After a clear the host could not tell reused identifiers from old
+       ones, since a later lane's hit can leave before the new string's
+       result and old exports may still be unread.
+     - high
+     - After the sweep the block stays closed until the export buffer has
+       been read empty and the host has written RESUME.
+     - Directed clear case with export back-pressure; RESUME after polling
+       STATUS.
+   * - P1
+     - The change adds 2,105 registers (24,571 to 26,676 in synthesis,
+       standard-cell area 0.837 to 0.891 mm2), most of them in the fetch
+       stage (386 bits a lane), the fetch row registers (116 a lane) and the
+       384 table pin registers. At detailed placement in the frozen outline
+       the cells grow by 3,896 and 0.108 mm2, so utilization on the 2.03 mm2
+       open to cells goes from 56.5% to 61.9%, outside 55 +- 3, and the
+       layout check fails.
+     - high
+     - The RTL is kept. The 55% of the requirements is the figure at RTL
+       freeze, met there (about 54%, run R02). For later placements the
+       layout check holds utilization between 52% and 62% as a routability
+       bound (:doc:`floorplan`, Outline and utilization).
+     - The layout check at detailed placement, which CI runs (60.6% in runs
+       R15 and R44).
+   * - P2
+     - A set with one way left, a new string of it in group t, and a second
+       new string of it in group t+3, which is in fetch while the first is
+       written and so read its row before the write. Group t+2 holds with new
+       strings of its own, so the second string's pending compare in S5 is
+       refreshed during that hold, one advance later than before the fetch
+       cycle.
+     - none
+     - None needed. An entry lives for three advances, through that
+       refresh. With two, the second string takes the way and overwrites the
+       first. The case then fails at d = 3 with the holding group ahead, and
+       nowhere else.
+     - Directed run, window cases (d = 0 to 10, alone, behind an 11-cycle
+       hold, and with a holding group ahead); ``pending_live_limit``.
+   * - P3
+     - A group held in fetch. The macro outputs go unknown 1 ns after every
+       edge, so the row read where the group left S4 is on the outputs only
+       in its first fetch cycle. Captured later from the macros, the group
+       would see an empty row and intern a known string again.
+     - none
+     - None needed. The fetch row register takes the outputs in the first
+       fetch cycle, and the capture register selects it for a group that
+       held. A copy that always captures from the macros fails the first
+       window case.
+     - Directed run, window cases at d = 3; ``capture_keeps_own_row``.
+   * - P4
+     - A table write asked for in the last hold cycle would reach the macros
+       at the advance edge, where the group in S4 takes the read that it
+       captures. Port 0 would write instead, and port 1 would read the row
+       being written.
+     - none
+     - None needed. Writes are asked for only in hold cycles 1 to k, and the
+       release needs a hold cycle without one, so the last write lands at the
+       end of hold cycle k+1 at the latest. Port 1 also skips every write
+       edge. A copy released without the k+1 rule fires
+       ``insert_lands_inside_hold``. The macro model's warning on a read and
+       a write of one address at one edge appears only at the first edge of
+       each run, before the reset reaches the pin registers.
+     - Directed run, hold cases: STALL grows by exactly max(C, k+1) for a
+       lone new empty, 4-, 16- and 20-byte string and for full groups;
+       ``insert_lands_inside_hold`` and ``capture_reads_own_row``.
+   * - P5
+     - Export room granted a cycle late (w = 1, fewer than 27 free words)
+       and a lone new empty string. The specification had the engine wait
+       for room and then ask for the table writes, which gives
+       w + max(C, k+1) = 3 hold cycles. The RTL asks for the table write in
+       hold cycle 1 whatever the room and holds max(w + C, k+1) = 2 cycles,
+       so STALL differed by one from the text.
+     - low
+     - The specification gives the RTL's rule (:doc:`spec`, Reads and inserts
+       on the table): the table writes are asked for in the first k hold
+       cycles whether or not room has been granted, and the group is
+       released after max(w + C, k+1) cycles. The captured re-read follows
+       the last write under both readings.
+     - Directed run, hold cases with the export buffer nearly full: 2 cycles
+       for the empty string and 3 for a 4-byte name, which shows w = 1.
+   * - P6
+     - The export read is registered, so two words are in flight between
+       issue and the queue, and ``export_ready`` can fall with the queue full
+       and both in flight. A word is also freed when its read is issued but
+       read from the macro an edge later, so with the buffer full a new
+       group might write that address first.
+     - none
+     - None needed. A read is issued only while the queue's words and the two
+       in flight come to fewer than four. The earliest write to a freed
+       address is granted in the next cycle and lands two edges later, one
+       edge after the read. A reader that leaves the launched word out fires
+       ``export_queue_never_overflows``.
+     - Directed run, export patterns (``export_ready`` high 1 in 2, 1 in 3,
+       3 in 4, 1 in 5, 2 in 7 and 8 in 9, 40 new names each); the bursts with
+       ``export_ready`` held low; ``export_queue_never_overflows``.
+   * - P7
+     - A clear whose drain ends with a group in fetch only, or whose wait for
+       RESUME ends with a word between the export macros and the queue. A
+       sweep write, one edge later with the registered pins, landing on a
+       group that reads the table.
+     - none
+     - None needed. ``front_empty`` includes the fetch stage, and the
+       buffer's empty includes the launched and arriving words. The first
+       beat after a sweep is accepted at the edge where the last sweep write
+       lands at the earliest, and passes S1 to S3 before it reads.
+     - Clear and reset runs (clear with the export held, RESUME after the
+       drain, resets in traffic); ``sweep_lands_on_empty_front``.
+   * - P8
+     - A hit reaches the result register in cycle 12, the limit, where it
+       took 11 before the fetch cycle. The floorplan's timing budget and the
+       README gave 11 cycles, and the specification gave the pending queue
+       16 entries where it holds four slots of one entry a lane (12 at three
+       lanes).
+     - low
+     - None in the RTL. The limit is met with no cycle to spare, so no later
+       change can add a front stage. The floorplan's budget and the README
+       give 12 cycles, the specification gives the queue as built, and R1
+       gives the window of three advances.
+     - Workload run, ``hit_latency_cycles`` 12 (the run fails above 12).
+   * - P9
+     - Four lanes, where port 1 of table copy B reads for lane 3 and skips
+       the write edges. The bench's runs use three lanes, so CI never
+       exercises it.
+     - none
+     - None needed. The nine runs that the bench had then pass from a copy
+       with the top's and the bench's lane count set to 4 (throughput 99.98%,
+       hit latency 12), the new directed cases included. The later run
+       ``reset_access`` was not run so.
+     - The nine runs at ``LANES`` = 4, outside CI.
    * - C1
      - Insertion delay at ss with the clock at the southwest corner. The
        farthest tap is 4,925 um along the trunk, behind two buffers and six
