@@ -64,7 +64,9 @@ the block, so the chip's straps must continue them at both ends, on the west
 and east edges. The SRAM supply rings are reached only through these straps.
 The static drop inside the block stays within the whole 3% budget, because
 the block is the only level; a chip that puts the block under a deeper
-hierarchy must share that budget out between the levels.
+hierarchy must share that budget out between the levels. The block places no
+decoupling cells (every filler is a fill cell), so the chip provides all of
+the block's decoupling.
 
 Scan
 ----
@@ -81,8 +83,9 @@ Register ring
 The ring node answers at address 0x4E (the ``RING_NODE`` parameter). It
 delays every byte by one ``ring_clk`` cycle, which the chip's ring master must
 count in its frame timing. A read returns its data in the next frame sent to
-the node, and frames sent while the core is in reset are answered with the
-"core not ready" flag.
+the node when enough idle cycles precede that frame (:doc:`interface`, Register
+ring), and frames sent while the core is in reset are answered with the "core
+not ready" flag.
 
 Host software
 -------------

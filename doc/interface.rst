@@ -114,8 +114,11 @@ byte   content
 Frames to other addresses pass unchanged. In a frame to this node the node
 forwards byte 0 and replaces byte 1 with a response and bytes 2 to 5 with the
 data of the last completed read. The request of the frame is taken at its
-sixth byte. A read therefore returns its data in the next frame addressed to
-the node, and the handshake with the core never stalls the ring.
+sixth byte, and the handshake with the core never stalls the ring. A read
+returns its data in the next frame addressed to the node when four or more
+idle cycles precede that frame. With two or three idle cycles the frame
+carries the data but busy is still set, and with one idle cycle busy is set
+and the frame still carries the data of the read before.
 
 =====  ============================================================
 bit    response byte
@@ -139,25 +142,28 @@ side effect, and registers can be accessed during the sweep. After a write,
 bytes 2 to 5 of the next response still hold the data of the last read.
 STRINGS counts every string, too-long URIs included.
 
-=====  ================  ====  ================================================
-index  register          kind  content
-=====  ================  ====  ================================================
-0x00   ``ID``            RO    0x4E525501
-0x01   ``CONTROL``       W     bit 0 CLEAR: start a clear; bit 1 RESUME; reads 0
-0x02   ``STATUS``        RO    bit 0 sweep, bit 1 drain, bit 2 waiting for
-                               RESUME, bit 3 table full, bits 7:4 lane overflow
-0x03   ``NEXT_ID``       RO    next identifier, 1 to 1024
-0x04   ``STALL``         RW    cycles in which the front held for inserts or
-                               export room
-0x08+l ``STRINGS[l]``    RW    strings of lane ``l`` that passed allocation
-0x0C+l ``INSERTS[l]``    RW    strings of lane ``l`` that were new
-0x10+l ``ERRORS[l]``     RW    results of lane ``l`` with string status 2 or 3,
-                               or namespace status 2 or 3
-=====  ================  ====  ================================================
+======  ================  ====  ================================================
+index   register          kind  content
+======  ================  ====  ================================================
+0x00    ``ID``            RO    0x4E525501
+0x01    ``CONTROL``       W     bit 0 CLEAR: start a clear; bit 1 RESUME; reads 0
+0x02    ``STATUS``        RO    bit 0 sweep, bit 1 drain, bit 2 waiting for
+                                RESUME, bit 3 table full, bits 7:4 lane overflow
+0x03    ``NEXT_ID``       RO    next identifier, 1 to 1024 (1 from the edge at
+                                which a clear's sweep starts)
+0x04    ``STALL``         RW    cycles in which the front held for inserts or
+                                export room
+0x08+l  ``STRINGS[l]``    RW    strings of lane ``l`` that passed allocation
+0x0C+l  ``INSERTS[l]``    RW    strings of lane ``l`` that were new
+0x10+l  ``ERRORS[l]``     RW    results of lane ``l`` with string status 2 or 3,
+                                or namespace status 2 or 3
+======  ================  ====  ================================================
 
 Counters wrap at 2\ :sup:`32`, start at 0 after a core reset, keep counting
 through a clear, and take the written value on a write. CLEAR written during a
-clear is ignored.
+clear is ignored, and so is a CLEAR that the core takes during the sweep that
+follows a core reset, before the edge at which ``name_ready`` first rises.
+After that sweep the block opens with no RESUME.
 
 Where requests meet
 -------------------
@@ -186,5 +192,6 @@ clear in the middle of a URI or declaration            that lane stays open unti
 ring access while the core is in reset                 dropped, response flag "core not ready"
 ring access while a request is in progress             dropped, response flag "busy"
 ring reset during an access                            the access completes or not; its answer is lost
+core reset during a ring access                        an access that the core has not performed does not happen, and its answer is lost; every register reads its reset value after the reset
 core reset during traffic                              every string in flight is lost, with no result
 =====================================================  =========================================================

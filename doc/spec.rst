@@ -273,8 +273,9 @@ The clear keeps to a fixed count of rising ``clk`` edges, so the host can tell
 from the ports when RESUME will be taken. The core takes a write of CONTROL at
 the third rising edge of ``clk`` after the rising edge of ``ring_clk`` that
 samples the sixth byte of the frame (two edges in the synchroniser and one in
-the register file). When the two edges nearly coincide, the synchroniser may
-add one edge. We count from these edges:
+the register file). A read is taken at the same edge and returns the value that
+the register holds just before it. When the two edges nearly coincide, the
+synchroniser may add one edge. We count from these edges:
 
 =====  ====================================================================
 edge   meaning
@@ -286,13 +287,14 @@ s      the later of c+2 and r+1
 =====  ====================================================================
 
 ``name_ready`` falls at edge c+1 on every lane without an open string, so a
-beat offered for edge c+1 is still accepted. The sweep starts at edge s and
-the wait at edge s+512. A RESUME that the core takes at edge s+512 or later
-opens the block, and ``name_ready`` rises at the next edge. If the export
-buffer still holds words then, the RESUME is kept, and ``name_ready`` rises at
-the edge after the one at which the host takes the last word. A RESUME taken
-before edge s+512 is ignored. For example, a clear of an idle block sweeps
-from edge c+2, and RESUME is taken from edge c+514 on.
+beat offered for edge c+1 is still accepted. It counts as well, so a prefix
+string or a URI beat without ``name_last`` taken then keeps its lane open. The
+sweep starts at edge s and the wait at edge s+512. A RESUME that the core takes
+at edge s+512 or later opens the block, and ``name_ready`` rises at the next
+edge. If the export buffer still holds words then, the RESUME is kept, and
+``name_ready`` rises at the edge after the one at which the host takes the last
+word. A RESUME taken before edge s+512 is ignored. For example, a clear of an
+idle block sweeps from edge c+2, and RESUME is taken from edge c+514 on.
 
 Resets
 ------
@@ -309,16 +311,19 @@ pending inserts and the export buffer, clears the registers, and starts the
 sweep. During the reset and the sweep ``name_ready``, ``result_valid`` and
 ``export_valid`` are low. After the sweep the block is open, with no RESUME
 needed: ``name_ready`` first rises at the 514th rising edge of ``clk`` after
-``rst_n`` rises, two edges for the reset synchroniser and 512 for the sweep. While the core is in reset the ring node answers core register
-accesses with the "core not ready" flag. The first beat on a lane after a core
-reset starts a new string.
+``rst_n`` rises, two edges for the reset synchroniser and 512 for the sweep.
+While the core is in reset the ring node answers core register accesses with
+the "core not ready" flag. A register access that the core has not performed
+when the core reset comes does not happen, and its answer is lost. The first
+beat on a lane after a core reset starts a new string.
 
 A ring reset alone leaves the core running. The ring node drops the frame in
 progress, drives ``ring_out_frame`` low and ignores ``ring_in_frame`` while in
 reset. A register access in progress either completes in the core or does not
-happen, and its answer is lost. No register has a side effect on read, so a
-request repeated after a reset is harmless, and a repeated write writes the
-same value again.
+happen, and its answer is lost. Until the next request completes, the responses
+have bits 0 and 3 clear and zero data bytes. No register has a side effect on
+read, so a request repeated after a reset is harmless, and a repeated write
+writes the same value again.
 
 Pipeline
 --------
@@ -345,8 +350,9 @@ S10      result queue at the east edge, result register
 =======  ====================================================================
 
 Every stage is one cycle except S4, which takes three (we call them S4,
-fetch and capture), so a beat accepted in cycle 0 reaches the result register
-in cycle 12 when no insert holds it. That is the limit of 12.
+fetch and capture). So ``result_valid`` rises at the 12th rising edge after
+the edge that takes the string's last beat, when no insert holds it and its
+result queue is empty. That is the limit of 12.
 
 ``name_ready`` comes from a register. A lane is ready when the input buffer
 will have a free group, the lane holds a credit for its result queue, and the
@@ -386,23 +392,24 @@ the end of that cycle, because the macros go on to read the group behind, and
 the capture register takes the row from there when the group moves on. Either
 way a group captures the row read at the edge where it left S4.
 
-A group with new strings holds in S6 while its inserts are written, taking
-the bytes from its own S6 registers and from the lane's staging. For ``k``
-new strings of total cost ``C`` (the sum of ``1 + ceil(n/16)``), the insert
-engine asks for the table writes in the first ``k`` cycles of the hold. It
-sends the export words one a cycle once the export buffer has granted room for
-all the group's new strings, which takes ``w`` cycles (0 when the buffer has
-room), and releases the group after ``max(w + C, k+1)`` cycles. With room at
-once that is ``max(C, k+1)``, and the extra cycle matters only for a lone new
-empty string. The last table write reaches the macros at the end of hold
-cycle ``k+1`` at the latest, and no write is asked for in the last hold cycle,
-so the read that the group in S4 captures, at the edge where the front
-advances, comes after the last write and has its port to itself. For example,
-one new 20-byte name (``k`` = 1, ``C`` = 3) asks for its table write in hold
-cycle 1, which lands at the end of hold cycle 2. The group is released after
-3 cycles, and the group in S4 is read at the end of the cycle that follows. A
-group of hits never holds. The cycles that inserts take are these hold cycles;
-throughput is one string per lane per cycle, less them.
+A group with new strings holds in S6 while its inserts are written, taking the
+bytes from its own S6 registers and from the lane's staging. For ``k`` new
+strings of total cost ``C`` (the sum of ``1 + ceil(n/16)``), the insert engine
+asks for the table writes in the first ``k`` cycles of the hold. It sends the
+export words one a cycle once the export buffer has granted room for all the
+group's new strings, which takes ``w`` cycles (0 when the buffer has room), and
+releases the group after ``max(w + C, k+1)`` cycles. With room at once that is
+``max(C, k+1)``, and the extra cycle matters only for a lone new empty string.
+The front holds for these cycles in addition to the group's own cycle in S6,
+and STALL counts each of them. The last table write reaches the macros at the
+end of hold cycle ``k+1`` at the latest, and no write is asked for in the last
+hold cycle, so the read that the group in S4 captures, at the edge where the
+front advances, comes after the last write and has its port to itself. For
+example, one new 20-byte name (``k`` = 1, ``C`` = 3) asks for its table write
+in hold cycle 1, which lands at the end of hold cycle 2. The group is released
+after 3 cycles, and the group in S4 is read at the end of the cycle that
+follows. A group of hits never holds. The cycles that inserts take are these
+hold cycles; throughput is one string per lane per cycle, less them.
 
 The three groups behind an allocating group, in S5, capture and fetch, have
 read their rows before its writes landed. A pending-insert queue of four
