@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Proves a gate netlist of nru equal to the RTL with eqcheck, in functional mode.
-# Usage: tools/equivalence.sh NETLIST.v OUT_DIR
+# Usage: tools/equivalence.sh NETLIST.v OUT_DIR (NRU_DESIGN names the design description, design.json by default)
 # Registers are paired one to one; the copies of clock gates that the clock trunk makes stand for their
 # original (cloned_gates), which the unpaired search could not relate.
 # The scan outputs are taken off both designs and scan_en and test_mode held at 0,
@@ -14,7 +14,7 @@ out=$(realpath "$out")
 root=$(pwd)
 slow_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_lib=$(realpath "${NRU_VIEWS:-build/flow/views}/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib")
-rtl=$(python3 scripts/design_files.py design.json)
+rtl=$(python3 scripts/design_files.py "${NRU_DESIGN:-design.json}")
 
 gatesyn ref --top nru --lib "$slow_lib" --lib "$sram_lib" --remove-port scan_out \
   -o "$out/in/ref.v" --findings "$out/in/findings.txt" $rtl > "$out/ref.log" 2>&1

@@ -4,7 +4,7 @@
 SIM_DIR ?= build/tb
 SIM_THREADS ?= 4
 SIM_RTL ?= rtl/nru_pkg.sv $(filter-out rtl/nru_pkg.sv,$(wildcard rtl/*.sv))
-SIM_BENCH := model/nru_model.sv tb/nru_stimulus_pkg.sv tb/nru_bench_if.sv tb/nru_bench_pkg.sv tb/nru_tb.sv
+SIM_BENCH ?= model/nru_model.sv tb/nru_stimulus_pkg.sv tb/nru_bench_if.sv tb/nru_bench_pkg.sv tb/nru_tb.sv
 SIM_PERIOD_NS ?= 9.259
 
 # Bench runs, one plusargs set each, with commas for spaces
