@@ -29,7 +29,7 @@ STAGES := floorplan macros pins taps grid scan_swap place scan_stitch repair det
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 .PHONY: pictures all sram-views synth synth-units layout reports check-layout test-check-layout early clean-layout $(STAGES) \
-	gds final check-clock test-check-clock port-groups hold-share signoff-inputs scan-check test-scan-check
+	mend-source mend-synth mend bench x-check gds final check-clock test-check-clock port-groups hold-share signoff-inputs scan-check test-scan-check
 all: layout reports check-layout
 
 # Run-time SRAM views
@@ -102,7 +102,7 @@ test-check-layout: detail
 	@echo "check_layout: clk at the hub refused on the routed rule"
 
 # Constraints and taps on the placed layout
-early: detail
+early: detail mend-synth
 	signoff run signoff/$(TOP).toml --early $(LAYOUT)/10_detail.def --out $(BUILD)/early
 
 # Final layout: the ECO stage's database, its DEF and the merged GDS
@@ -111,12 +111,37 @@ FINAL := $(LAYOUT)/final
 MERGE_GDS = python3 scripts/merge_gds.py --lyt $(PLATFORM_DIR)/sky130hd.lyt \
 	--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
 	--gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
-gds: eco
+gds: mend
 	@$(RUN) $(LAYOUT)/gds.stamp $(LAYOUT)/gds.out $(FINAL).gds \
-	  "cp $(LAYOUT)/15_eco.odb $(FINAL).odb && cp $(LAYOUT)/15_eco.def $(FINAL).def && \
+	  "cp $(LAYOUT)/16_mend.odb $(FINAL).odb && cp $(LAYOUT)/16_mend.def $(FINAL).def && \
 	   $(MERGE_GDS) --def $(FINAL).def --out $(FINAL).gds" \
-	  scripts/merge_gds.py $(LAYOUT)/15_eco.stamp
+	  scripts/merge_gds.py $(LAYOUT)/16_mend.stamp
 final: gds
+
+# The ring node's request drop, as a functional ECO on the routed layout. The RTL, bench and flow above stay as
+# they were frozen, so that make rebuilds that layout; eco/mend.patch gives the same change to a copy of the
+# RTL, bench and design description, which the sign-off and the own checks of the final layout read.
+MEND := $(BUILD)/mend
+MEND_SOURCE := $(MEND)/src
+MEND_DESIGN := $(MEND_SOURCE)/design.json
+MEND_NETLIST := $(MEND)/synth/$(TOP).v
+mend-source:
+	@$(RUN) $(MEND)/source.stamp $(MEND)/source.log $(MEND_DESIGN) \
+	  "rm -rf $(MEND_SOURCE) && mkdir -p $(MEND_SOURCE) && cp -r rtl tb model design.json $(MEND_SOURCE) && \
+	   patch -d $(MEND_SOURCE) -p1 --no-backup-if-mismatch < eco/mend.patch && \
+	   sed -i -E 's#\"(rtl|tb|model)/#\"$(MEND_SOURCE)/\\1/#' $(MEND_DESIGN)" \
+	  eco/mend.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) model/nru_model.sv
+
+mend-synth: sram-views mend-source
+	@$(RUN) $(MEND)/synth/synth.stamp $(MEND)/synth/synth.out $(MEND_NETLIST) \
+	  "NRU_SYNTH_DIR=$(MEND)/synth NRU_THREADS=$(THREADS) NRU_TOP=$(TOP) NRU_PARAMETERS='$(PARAMETERS)' \
+	   NRU_RTL=\"\$$(python3 scripts/design_files.py $(MEND_DESIGN) | tr '\\n' ' ')\" $(SYNTH_RUN)" \
+	  tools/synth.tcl $(CONSTRAINTS) flow/settings.tcl $(VIEWS)/views.stamp $(MEND)/source.stamp
+
+mend: eco
+	@$(RUN) $(LAYOUT)/16_mend.stamp $(LAYOUT)/16_mend.out $(LAYOUT)/16_mend.odb \
+	  "$(PNR_RUN) -log $(LAYOUT)/16_mend.log eco/mend.tcl" \
+	  eco/mend.tcl eco/mend.patch $(SETTINGS) $(CONSTRAINTS) $(LAYOUT)/15_eco.stamp
 
 # Clock insertion delay and skew at both corners, SRAM clock pins included; CLOCK_SPEF names the
 # parasitics folder of a sign-off run on the same layout
@@ -161,10 +186,20 @@ clean-layout:
 
 # The last layout's netlist against the RTL
 EQUIVALENCE := $(BUILD)/equivalence
-equivalence: gds
+equivalence: gds mend-source
 	@mkdir -p $(EQUIVALENCE)
 	NRU_DEF=$(FINAL).def NRU_OUT=$(EQUIVALENCE)/final.v $(VIEW_RUN) scripts/write_netlist.tcl > $(EQUIVALENCE)/netlist.log 2>&1
-	THREADS=$(THREADS) NRU_VIEWS=$(VIEWS) $(EQUIV_RUN) $(EQUIVALENCE)/final.v $(EQUIVALENCE)/run
+	THREADS=$(THREADS) NRU_VIEWS=$(VIEWS) NRU_DESIGN=$(MEND_DESIGN) $(EQUIV_RUN) $(EQUIVALENCE)/final.v $(EQUIVALENCE)/run
+
+# The bench runs in the simulator, and the four-state X check, on the mended RTL and bench
+MEND_SIM = $(MAKE) -f tools/sim.mk SIM_DIR=$(BUILD)/tb \
+	SIM_RTL="$$(python3 scripts/design_files.py $(MEND_DESIGN) | tr '\n' ' ')" \
+	SIM_BENCH="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(MEND_DESIGN))" \
+	SIM_RUNS="$$(python3 -c 'import json, sys; print(" ".join(run.replace("+", "").replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(MEND_DESIGN))"
+bench: mend-source
+	$(MEND_SIM) sim
+x-check: mend-source
+	$(MEND_SIM) sim-xcheck
 
 # Scan shift flush of the last layout's netlist; the layout is only read, never rebuilt here
 include tools/scan.mk
@@ -238,14 +273,14 @@ test-flow-gate: gds
 # each runs whatever the others gave, and the target fails if any failed. SIGNOFF_ARGS may add --record or
 # --release.
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: gds mend-synth
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-layout-ci hold-share equivalence flow-gate scan-check; do \
 	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
 	done; \
 	$(MAKE) check-clock CLOCK_SPEF=build/signoff/$(TOP)/parasitics THREADS=$(THREADS) || status=1; \
-	$(MAKE) -f tools/sim.mk sim-xcheck || status=1; \
+	$(MAKE) x-check || status=1; \
 	$(MAKE) bstep-gds THREADS=$(THREADS) || status=1; \
 	signoff run signoff/$(TOP)_b.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)_b || status=1; \
 	for check in bstep-compare test-compare-steps bstep-equivalence bstep-hold-share; do \

@@ -1,13 +1,14 @@
-# Dalaman-NRU A-step sign-off configuration
+# Dalaman-NRU A-step sign-off configuration: the frozen layout with the ring node's functional ECO, judged
+# against the RTL and bench that eco/mend.patch gives (make mend-source and mend-synth build them)
 include = "signoff/nru.limits.toml"
-design = "design.json"
+design = "$build/mend/src/design.json"
 
 # A trial build elsewhere is checked with -D build=FOLDER.
 [vars]
 build = "build/flow"
 
 [files]
-synth = "$build/synth/nru.v"
+synth = "$build/mend/synth/nru.v"
 def = "$build/layout/final.def"
 gds = "$build/layout/final.gds"
 
@@ -59,6 +60,17 @@ reason = "the four-phase request and acknowledge and the core-ready flag each cr
 scheme = "qualified"
 from = ["u_ring_node.address", "u_ring_node.write", "u_ring_node.write_data", "u_regfile.read_data"]
 reason = "address, write data and read data are held stable while the request or acknowledge that qualifies them is high"
+
+# The functional ECO starts from the frozen design's routed layout, and may add gates and route them.
+[frozen]
+start = "$build/layout/15_eco.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+
+# The mend adds one gate; a handful of cells covers its legalization.
+[[goal]]
+figure = "mend_cells_changed"
+value = "cells_added + cells_resized + cells_moved"
+max = 10
 
 # Both ends of every met5 strap, as the grid stage writes them; scripts/power_sources.py keeps this list equal to the built one.
 [power.sources]

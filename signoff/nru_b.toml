@@ -1,13 +1,13 @@
 # Dalaman-NRU B-step sign-off configuration: the A-step's, on the ECO's layout and constraints
 include = "signoff/nru_b.limits.toml"
-design = "design.json"
+design = "$build/mend/src/design.json"
 
 # A trial build elsewhere is checked with -D build=FOLDER.
 [vars]
 build = "build/flow"
 
 [files]
-synth = "$build/synth/nru.v"
+synth = "$build/mend/synth/nru.v"
 def = "$build/bstep/layout/final.def"
 gds = "$build/bstep/layout/final.gds"
 
