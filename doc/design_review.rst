@@ -21,7 +21,8 @@ no part in it, each with a failing case taken from the trial layouts. A
 seventh set (M1 to M13) was worked through the change that release 1.2's run
 R44 carries (room for far clock delay cells, the B-step's own rounds) by a
 reviewer who had no part in it, on the change and the logs of trials R42 and
-R43 and of the replayed B-step rounds. Where a case found no fault, the row
+R43 and of the replayed B-step rounds. Row E1 is a fault of the RTL found
+after that layout, mended by a functional ECO. Where a case found no fault, the row
 gives the reason and the evidence, with severity "none". Each row gives the
 failing case, its severity, the fix (or why there is none) and the test or run
 that shows it closed. Test names are the bench's runs (``tb/``), and runs are
@@ -631,3 +632,16 @@ recorded in ``runs/``.
      - Open. The long-net layers are always set; the sizing mends choose
        from the cell's own family without that exclusion.
      - Trial R43.
+   * - E1
+     - A register write whose sixth byte is sampled up to two ``ring_clk``
+       edges after ``rst_n`` falls, or which a core reset cuts before the
+       core performs it. The node kept its request through the reset, so
+       the core performed it afterwards and the register read the written
+       value instead of 0; a CLEAR cut so was reported as a completed write.
+     - high
+     - The node drops a request that the core has not acknowledged while
+       its copy of ``core_ready`` is low. The frozen RTL stays as it is, and
+       ``eco/mend.patch`` and the ECO stage ``eco/mend.tcl`` carry the change
+       (one and2 before the request flop).
+     - Bench run ``reset_access``, which fails on the frozen RTL in every
+       trial; ``request_dropped_in_core_reset``.
