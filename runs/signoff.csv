@@ -11,6 +11,7 @@ nru,excepted_endpoints,2596
 nru,exceptions,12
 nru,hold_slack_ns,0.050724
 nru,max_delays_ns,9.259
+nru,mend_cells_changed,1
 nru,period_ns,9.259
 nru,power_mw,318.789
 nru,setup_slack_ns,0.012943
