@@ -3,8 +3,9 @@ Runs
 
 One row a run that decided something; the record of each is beside this
 file. Slack is the worst over modes and corners as the run measured it: the
-flow's own estimate for R01 and R02, the sign-off's for R03 to R06, R15, R16,
-R19, R22, R26, R31, R34, R41 and R44, the sign-off's ``--only slack,electrical,clocks`` for
+flow's own estimate for R01, R02, R45 and R46 (R45 and R46 on the first
+global route), the sign-off's for R03 to R06, R15, R16,
+R19, R22, R26, R31, R34, R41, R44 and R47, the sign-off's ``--only slack,electrical,clocks`` for
 the trials R07 to R14 (``--only slack,electrical`` for R42), as reported with the run for R17, and the ECO's own
 extraction for the trials R18, R21, R24, R25, R27 to R30, R32, R33, R35 to R40
 and R43
@@ -12,7 +13,8 @@ and R43
 changed no figure. The records are r07_routed_eco_trials.rst,
 r15_final_signoff.rst, r18_corner_clock.rst, r19_release_1_1.rst,
 r23_r30_corner_clock.rst, bstep_eco.rst (R33), r34_release_1_1.rst,
-r35_r41_corner_entry.rst and r42_r44_corner_release.rst.
+r35_r41_corner_entry.rst, r42_r44_corner_release.rst and
+r45_r47_ring_mend.rst.
 Area is standard-cell area without fill.
 
 ===  ============================  ========================  ========  ========  =========  ========  ===========  ==========
@@ -60,7 +62,10 @@ R40  cca5b6c's flow, ECO trial     release 1.2 candidate     +0.065    0        
 R41  cca5b6c, A-step, release      A-step PASS, skew 0.705   +0.069    0         +0.052     0         0            1.39
 R42  R41 + ECO change, trial       room beside far pads      +0.062    0         +0.051     0         n/a          n/a
 R43  R41 + B-step change, trial    B-step own rounds         +0.067    0         +0.030     0         n/a          n/a
-R44  789fe8b, both steps, release  nru_b fails record only  +0.087    0         +0.051     0         0            1.39
+R44  789fe8b, both steps, release  nru_b fails record only   +0.087    0         +0.051     0         0            1.39
+R45  mended rtl/, global route     new RTL does not route    -14.714   -1762.5   -0.137     9,336     n/a          n/a
+R46  R45 + tree repair, trial      congestion stays          -4.418    -978.2    -0.137     3,934     n/a          n/a
+R47  6b8ad20, both steps, release  mend as functional ECO    +0.087    0         +0.051     0         0            1.39
 ===  ============================  ========================  ========  ========  =========  ========  ===========  ==========
 
 Releases
@@ -80,4 +85,5 @@ candidate  b4eb341  R31, R32  SIGNOFF PASS (30)       ECO fails (R32)         B-
 1.1        154ae0e  R34       SIGNOFF PASS (30)       SIGNOFF PASS (31)       clock entry (middle of the west edge)
 candidate  cca5b6c  R41       SIGNOFF PASS (30)       ECO leaves faults       own clock skew 0.705 ns at ss; B-step
 candidate  789fe8b  R44       SIGNOFF PASS (30)       FAIL on record (30)     eco_cells_changed 6 against the recorded 75
+1.2        6b8ad20  R47       SIGNOFF PASS (31)       SIGNOFF PASS (31)       none
 =========  =======  ========  ======================  ======================  ==========================================
