@@ -99,10 +99,11 @@ Hand-off views
 
 Both steps are handed over as the same set of views, which ``make views``
 builds from each step's routed database into ``build/flow/handoff/a-step``
-and ``build/flow/handoff/b-step``. None of them is committed. For commit 789fe8b
-they were built by ``make views-a`` and ``make views-b`` on the build of its
-release run R44, once each step's layout was final
-(:doc:`../runs/r42_r44_corner_release`). For release 1.1 they were built from
+and ``build/flow/handoff/b-step``. None of them is committed. For release 1.2
+(commit 6b8ad20) they were built by ``make views`` on the build of its
+release run R47, after both steps' sign-off (:doc:`../runs/r45_r47_ring_mend`).
+The A-step's views are of the final layout, the functional ECO of the ring
+node included. For release 1.1 they were built from
 a build of commit 154ae0e whose final DEFs of both steps equal those of its
 release run R34 (:doc:`../runs/r34_release_1_1`).
 
@@ -149,18 +150,18 @@ The chip must provide the following.
   ==============  ================  ================  ================
 
   These are the mean arrivals at the port registers, without derates, on the
-  sign-off's parasitics of the A-step of commit 789fe8b (run R44: 3.826,
+  sign-off's parasitics of the A-step of release 1.2 (run R47: 3.826,
   2.138 and 1.446 ns for ``clk``; 0.861, 0.498 and 0.349 ns for
-  ``ring_clk``, the same as R41's). The feed from the corner adds 0.44 ns at ss to release 1.1's
+  ``ring_clk``, the same as R41's and R44's). The feed from the corner adds 0.44 ns at ss to release 1.1's
   figures (3.48, 1.93 and 1.30 ns, runs R31 and R34), which hold for that
   release. The latest sink of ``clk`` at ss, a register, comes at 4.11 ns.
   The B-step's ECO left the clock tree as it was, and its sign-off in run
-  R44 read the same means (3.826, 2.138 and 1.446 ns for ``clk``).
+  R47 read the same means (3.826, 2.138 and 1.446 ns for ``clk``).
 
 - Pin map. Signal pins sit on the edges as below (span along the edge from
   the die's lower left corner, from ``scripts/pin_map.py`` on the A-step's
-  final DEF of run R44, which has the same pins as R41's; the LEF is the
-  reference).
+  final DEF of run R47, which has the same pins as R41's and R44's; the LEF
+  is the reference).
 
   =====  =====  ==============================================  ========  ====================
   edge   layer  pins                                            count     span (um)

@@ -13,42 +13,40 @@ ECO (see [doc/integration.rst](doc/integration.rst)).
 
 ![layout](doc/layout.png)
 
-The routed A-step layout of commit 789fe8b (run R44), with `clk` at the
-southwest corner: the lane region to the west, the twelve SRAMs to the east,
-each labelled by its role (drawn by `make pictures` with `flow/image.tcl` from
-R44's final DEF, without supply wires).
+The routed A-step layout of release 1.2 (commit 6b8ad20, run R47), with
+`clk` at the southwest corner: the lane region to the west, the twelve SRAMs
+to the east, each labelled by its role (drawn by `make pictures` with
+`flow/image.tcl` from R47's final DEF, without supply wires).
 [doc/clock_tree.png](doc/clock_tree.png) draws the clock wires alone, the
 feed from the corner and the trunk included.
 
 ## Status
 
-**Release 1.1 is commit 154ae0e and stays the release.** Run R34 was
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean clone of it
-([runs/r34_release_1_1.rst](runs/r34_release_1_1.rst)): SIGNOFF PASS nru
-(30) and SIGNOFF PASS nru_b (31), every own check passing, with `clk` at the
-middle of the west edge.
+**Release 1.2 is commit 6b8ad20, signed off in both steps.** Run R47 was
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean clone
+([runs/r45_r47_ring_mend.rst](runs/r45_r47_ring_mend.rst)): SIGNOFF PASS nru
+(31) and SIGNOFF PASS nru_b (31), every own check of both steps passing.
+Its build started empty at 98af936; the commits up to 6b8ad20 change only
+documents and the record of the new goal, which no stage reads, so every
+stage stood as built when the sign-off ran there. `make views` was built on
+the same build. [signoff/pending](signoff/pending) is empty.
 
-**Commit 789fe8b has `clk` at the southwest corner and misses release 1.2 by
-one record item.** Run R44 was the same clean release run of it
-([runs/r42_r44_corner_release.rst](runs/r42_r44_corner_release.rst)), and
-`make views` was built on the same build.
+Release 1.2 has `clk` at the southwest corner and the ring node's mend: a
+register request that the core has not acknowledged is dropped while the
+node's copy of `core_ready` is low, so no ring access survives a core reset
+(row E1 of [doc/design_review.rst](doc/design_review.rst)). The mend is a
+functional ECO on the frozen design:
 
-- A-step: **SIGNOFF PASS nru** (30 passed, `--release`): setup +0.087 ns at ss, hold +0.051 ns at ff, port-register skew 0.282 ns, clock-pin slew 123 ps at tt.
-- Own checks of the A-step all pass: the clock check reads 4.108 ns of latency and 0.546 ns of skew at ss (R41: 0.705 ns), the layout check finds `clk` 17.3 um from the corner, equivalence is proved, hold buffers are 0.88%.
-- B-step: the ECO left no pin over 0.8 ns (51 before) with 3 cells added, 3 resized and 2 moved by at most 1.38 um. Every check of **nru_b** passed but one: SIGNOFF FAIL on `record`, because `eco_cells_changed` fell from the recorded 75 (release 1.1's B-step) to 6. Setup is +0.086 ns and hold +0.030 ns with 60 ps of uncertainty. The B-step's own checks (step comparison and its bad input, equivalence to the A-step, hold-buffer share) pass.
+- `rtl/`, `tb/`, `design.json` and the flow are the frozen design, and `make` rebuilds its routed layout; in R47 every stage up to the ECO read the same figures as in run R44.
+- `eco/mend.patch` gives the change to the ring node, the bench run `reset_access` and its entry in the design description. `make mend-source` applies it to a copy in `build/flow/mend/src`, and `make mend-synth` synthesizes the copy.
+- Stage `16_mend` (`eco/mend.tcl`) puts one `and2_1` before the request flop on the routed layout; the final layout of the A-step comes from it, and the B-step's ECO starts there.
+- Sign-off, the equivalence check, `make bench` and the X check read the copy. The ten bench runs pass on it; `reset_access` fails on the frozen RTL in every trial.
 
-The new count is written to `runs/signoff.csv` with `--record` on R44's
-B-step in the commit after this run. A release run of that commit is still
-to be made; until then the corner entry stays listed in
-[signoff/pending](signoff/pending). Run R26's four failures at the corner
-are closed at their causes (runs R35 to R44): registers stay beside their
-leaves (clock-pin slew 123 ps), the port paths have later leaves and budgets
-read on the wires (each port group in [doc/floorplan.rst](doc/floorplan.rst),
-Clocks), delay cells keep the hold of what they capture and find room beside
-their drivers, and the clock-gate copies are paired by the equivalence
-check.
+A run of the whole flow on the mended RTL did not route (runs R45 and R46):
+the changed netlist drew a placement whose global route overflowed at the
+macro block's mouths, where the floorplan keeps no routing room in reserve.
 
-| target | limit | 789fe8b (R44) | release 1.1 (R34) | state here |
+| target | limit | release 1.2 (R47) | release 1.1 (R34) | state here |
 |---|---|---|---|---|
 | setup, func, ss_100C_1v60 | >= 0 | +0.087 ns | +0.006 ns | met |
 | hold, every mode and corner, 40 ps | >= 0 | +0.051 ns (ff) | +0.051 ns | met |
@@ -67,8 +65,9 @@ check.
 | hold buffers | < 2% of cell area | 0.88% | 0.69% | met |
 | scan chains | <= 1,000 flops | 32 chains, longest 857, all flushed | same | met |
 | DRC, LVS, router | clean | pass, pass, 0 | pass, pass, 0 | met |
-| equivalence, routed netlist to RTL | proved | sign-off pass; own check proved | same | met |
-| B-step | signed off | SIGNOFF FAIL on `record` alone (`eco_cells_changed` 6, recorded 75) | SIGNOFF PASS | open |
+| equivalence, routed netlist to RTL | proved | sign-off pass; own check proved against the patched copy | same, against `rtl/` | met |
+| cells changed by the mend (own target) | <= 10 | 1 | n/a | met |
+| B-step | signed off | SIGNOFF PASS | SIGNOFF PASS | met |
 
 Utilization is standard-cell area over the area open to cells. The 55% of
 the requirements is the figure at RTL freeze; the registered SRAM pins, a
@@ -83,16 +82,18 @@ hold-buffer share, the scan shift simulation, the four-state X check, the
 flow gate, equivalence, and for the B-step the step comparison; each has a
 bad-input target that must fail. Mutant 15 (a binding-stack entry clocked on
 the other edge) survives, since no zero-delay run can see the half cycle.
-Weak points that the last review left open (delay cells in front of SRAM
-leaves checked for hold at ff alone, B-step rounds that keep a round that
-loses) are rows M5, M7, M8 and M13 of
-[doc/design_review.rst](doc/design_review.rst).
+Weak points that the reviews left open (delay cells in front of SRAM leaves
+checked for hold at ff alone, B-step rounds that keep a round that loses)
+are rows M5, M7, M8 and M13 of
+[doc/design_review.rst](doc/design_review.rst). The clock-gate copies'
+enable nets are left to the tree stage's setup repair, which on R45's
+netlist gave up at -13.5 ns; that stands until the flow is run on new RTL.
 
 ## B-step
 
 The B-step raises the hold uncertainty to 60 ps at both corners and cuts the
 max transition to 0.8 ns on every net. It is a script on the routed A-step
-database (`eco/bstep.tcl`, constraints appended from `eco/bstep.sdc`) that
+database, the mend included (`eco/bstep.tcl`, constraints appended from `eco/bstep.sdc`) that
 may only resize, add buffers and delay cells, and move cells by at most 10
 um, with at most 3,000 instances changed; `scripts/compare_steps.py` counts
 the changes against the A-step's DEF and refuses any change to a macro, pin,
@@ -107,7 +108,7 @@ new nets round the macros and lost up to 1.1 ns of setup (run record
 [runs/r42_r44_corner_release.rst](runs/r42_r44_corner_release.rst),
 [tools/README.rst](tools/README.rst)).
 
-| target (B-step) | limit | 789fe8b (R44) | release 1.1 (R34) | state |
+| target (B-step) | limit | release 1.2 (R47) | release 1.1 (R34) | state |
 |---|---|---|---|---|
 | instances changed | <= 3,000 | 3 added, 3 resized, 2 moved (sign-off's `eco_cells_changed`: 6) | 75 added, 1 resized (75) | met |
 | largest move | <= 10 um | 1.38 um | 0 um | met |
@@ -116,12 +117,14 @@ new nets round the macros and lost up to 1.1 ns of setup (run record
 | max transition, every net | <= 0.8 ns | 0 pins over | 0 pins over | met |
 | hold buffers, both steps | < 2% | 0.88% | 0.69% | met |
 | equivalence to the A-step netlist | proved | pass | pass | met |
-| sign-off's record of `eco_cells_changed` | within 1.5 of the record | 6 against 75 | 75 | open |
 
 The step comparison counts every instance that the ECO adds, the two antenna
 diodes included (8); the sign-off's `eco_cells_changed` leaves them out (6).
+On the mended A-step the B-step's ECO gave the same counts, largest move and
+figures before and after as in run R44.
 
-Records: [runs/r42_r44_corner_release.rst](runs/r42_r44_corner_release.rst),
+Records: [runs/r45_r47_ring_mend.rst](runs/r45_r47_ring_mend.rst),
+[runs/r42_r44_corner_release.rst](runs/r42_r44_corner_release.rst),
 [runs/r34_release_1_1.rst](runs/r34_release_1_1.rst),
 [runs/bstep_eco.rst](runs/bstep_eco.rst) and the runs table
 [runs/runs.rst](runs/runs.rst), which also lists the releases.
@@ -148,15 +151,16 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `signoff run signoff/nru.toml --only lock,design,bench` | the testbench's nine runs under the sign-off |
-| `make -f tools/sim.mk sim` / `sim-xcheck` | the same runs in Verilator, and in four states as the X check |
+| `make mend-source` | the patched copy of the RTL, bench and design description that the sign-off reads |
+| `signoff run signoff/nru.toml --only lock,design,bench` | the testbench's ten runs under the sign-off, on the patched copy |
+| `make bench` / `make x-check` | the same runs in Verilator, and in four states as the X check |
 | `make all THREADS=8` | synthesis, layout through detailed placement, reports, layout check |
-| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS (about 37 minutes in R44) |
+| `make gds THREADS=8` | everything to the routed, filled and merged A-step GDS, the mend included (19 minutes in R47) |
 | `make bstep-gds THREADS=8` | the B-step ECO on the routed A-step and its GDS |
 | `make views THREADS=8` | the hand-off views of both steps |
 | `make pictures THREADS=8` | the two committed pictures in doc/ |
 | `make port-groups` | each port group's worst setup slack at ss on the sign-off's parasitics |
-| `make equivalence` | the last netlist against the RTL |
+| `make equivalence` | the last netlist against the patched copy of the RTL |
 | `make scan-check` | the scan shift simulation of the final netlist |
 | `make signoff` | every stage from a clean checkout, the whole sign-off and own checks of the A-step, then the B-step ECO, its sign-off and its checks |
 | `bash .ci/run` | what CI runs: the A-step only, since with the B-step's ECO and checks it would take well over 30 minutes |
