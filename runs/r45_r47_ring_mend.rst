@@ -21,13 +21,12 @@ placement ended 3.6% longer in wire (6.03 against 5.82 million um). At the
 clock tree, the setup repair started at -71.5 ns on a clock-gate copy's
 enable (a ``nor3b_1`` driving 1.695 pF and 23 loads with 82 ns of slew,
 since the copies join the enable nets after placement's repair), judged the
-target out of reach (``RSZ-9960``) and stopped at -13.5 ns. R44's flow read
--44.9 ns there and ended at -0.216 ns. Global routing then failed::
-
-    [WARNING GRT-1285] 681 nets must cross the edge of the area from (897.0, 75.9) to
-    (1407.6, 558.9) um, but at these settings the router counts 566 tracks across it
-    [ERROR GRT-0232] Routing congestion too high.
-    Total          3465582       1469527           42.40%             7 /  6 / 9336
+target out of reach and stopped at -13.5 ns. R44's flow read -44.9 ns there
+and ended at -0.216 ns. Global routing after the stage's repair then stopped
+on congestion: a total overflow of 9,336, with 42.4% of all tracks in
+use (31.2% in R44's flow). The router counted 681 nets that had to cross the
+edge of the area from (897.0, 75.9) to (1407.6, 558.9) um, at the west mouth
+of copy B's macros, over 566 tracks.
 
 R46 was a trial of one cause-based mend in the tree stage: ``repair_design``
 before the setup repair, for the copies' enable nets. The repair then began
@@ -37,9 +36,10 @@ route already had 6% of the die over its tracks, up to 137% near (1821.6,
 capture-to-S5 path at -43.7 ns, whose cells stand within 470 um of each
 other but whose routes ran round the macros through 30 slew buffers; wire
 grew from 7.02 to 8.01 million um and routing overflowed again (3,934). The
-same repair without cell moves gave the same overflow. The placer's
-``-routability_driven`` and ``-skip_register_spreading`` gave a placement
-identical to R45's (HPWL 5,411,655 um), so neither was run further.
+same repair without cell moves gave the same overflow. Two placement options,
+one for routing room and one against spreading registers along late paths,
+each gave a placement identical to R45's (HPWL 5,411,655 um), so neither was
+run further.
 
 The floorplan leaves no routing capacity in reserve at the macro block's
 mouths, and R44's draw routes where R45's does not. Rather than search for
@@ -58,7 +58,8 @@ R47 was ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone.
 The build started with ``build/`` empty at 98af936 and went to both steps'
 GDS; a sign-off run of ``frozen`` and ``goals`` on it then wrote the new goal
 ``mend_cells_changed`` (1) to ``runs/signoff.csv`` with ``--record``
-(commit 6b8ad20, whose other changes are documents). The clone was brought to
+(commit 6b8ad20; the commits between 98af936 and it change only documents).
+The clone was brought to
 6b8ad20, where every stage read as up to date, since no stage reads the
 documents or the record, and the whole sign-off and the own checks of both
 steps ran there.
@@ -70,8 +71,8 @@ The ECO stage placed ``mend_request_ready`` 2.7 um from the request flop::
 
     mend: u_ring_node.request$_DFFE_PP0P_ D on _025209_, core_ready on u_core_ready_sync.stage2_q
     mend: mend_request_ready placed at 798.56 160.48 um, the flop at 798.56 163.20 um
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
+
+The router left no violation and the antenna check found none.
 
 A-step sign-off (31 minutes)::
 
@@ -121,8 +122,8 @@ B-step: eco_cells_changed                   6               6               <= 3
 The synthesized netlist that sign-off now reads is the patched copy's
 (76,580 cells in sign-off's count, within 2% of the 76,863 on record), which
 its ``equiv`` check proves equal to the final layout. The own equivalence
-check proved the final netlist equal to the patched RTL (EQUIVALENT, exit 0); against the frozen RTL it
-gave no proof (INCONCLUSIVE, exit 2), so it fails there as it should. The
+check proved the final netlist equal to the patched RTL; against the frozen
+RTL it reached no proof (exit 2), so it fails there as it should. The
 ten bench runs passed in the sign-off, in its mutant runs (survivor 15, as
 before) and in four states.
 
