@@ -88,6 +88,11 @@ are rows M5, M7, M8 and M13 of
 [doc/design_review.rst](doc/design_review.rst). The clock-gate copies'
 enable nets are left to the tree stage's setup repair, which on R45's
 netlist gave up at -13.5 ns; that stands until the flow is run on new RTL.
+Also listed, not mended:
+
+- The mend drops the request at most three `ring_clk` edges (120 ns) after `rst_n` falls, and the core leaves reset two `clk` edges after the 160 ns minimum, so the margin is about 40 ns; a shorter reset than the specification allows can still let a request through.
+- The interface's rule for frames with fewer than four idle cycles between them was traced from the RTL; no bench run sends frames closer than 14 idle cycles.
+- After a core reset the bench's ring monitor stops judging responses, so only `reset_access` checks the response byte across one, and `reset_sweep` still accepts either 0 or the written value after a cut write.
 
 ## B-step
 
